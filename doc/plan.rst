@@ -1,0 +1,356 @@
+.. ============================================================================
+..  plan.rst                        Design specification and physical plan
+.. ============================================================================
+
+====================================================
+Dianthus-RSE design specification
+====================================================
+
+1 Design
+========
+
+Dianthus-RSE is the RAID striping and playback reorder engine of a wideband
+IQ recorder. It takes a 256-bit AXI4-Stream of IQ packets from the capture
+front end, cuts it into 512-byte units, and spreads the units with rotating
+XOR parity over ``NUM_DRIVES`` drive queues, which two egress ports send to
+the NVMe host fabric. For playback it issues unit reads to the drives, takes
+the completions back out of order on two ports, and sends the recording in
+order on one playback port.
+
+The block is one flat level, top module ``rse``, in ASAP7 at 1.35 GHz. At
+``NUM_DRIVES`` = 16 it holds about 80,000 standard cells and 24 single-port
+``fakeram7_64x256`` SRAMs. The behaviour at the pins is given in the
+Dianthus-RSE interface specification, which is the reference for
+verification. This document gives the structure, the clocking, the floorplan
+and the margins behind it.
+
+2 Main figures
+==============
+
+The main rates and sizes follow from the beat width and the clock, as listed
+in the following table.
+
+=============================== ================ =============================
+Figure                          Value            Derivation
+=============================== ================ =============================
+Beat                            256 bits         one AXI4-Stream beat
+Unit                            16 beats         512 bytes
+Stripe                          N units          N-1 data units and 1 parity
+Record rate                     345.6 Gb/s       256 bits x 1.35 GHz
+Egress load at N = 16           368.6 Gb/s       record rate x N / (N-1)
+Egress capacity                 691.2 Gb/s       two ports
+Accumulator lines               16               one stripe in ingest, one
+                                                 draining, 14 spare
+Accumulator words               256              16 lines x 16 beats in
+                                                 4 banks of 64
+Stripe buffer slots             4                64 words / 16 beats
+Outstanding playback units      16               4-bit tag
+Reorder words                   256              16 tags x 16 beats in
+                                                 4 banks of 64
+Head-of-line latency            5 cycles         section 5.4, limit 6
+=============================== ================ =============================
+
+3 Units
+=======
+
+Each unit is one module in its own file. The units are listed in the
+following table.
+
+================= ============================= ==================== ========
+Unit              Module                        Memories             Branch
+================= ============================= ==================== ========
+Ingest striper    ``rse_ingest``                none                 record
+Parity engine     ``rse_parity``                4 accumulator banks  record
+Drive queue       ``rse_drive_queue`` (N)       1 stripe buffer each record
+Egress arbiter    ``rse_egress``                none                 record
+Playback tracker  ``rse_playback``              4 reorder banks      playback
+Registers         ``rse_regs``                  none                 always-on
+Clock control     ``rse_clock_ctrl``            none                 root
+Reset             ``rse_reset_sync`` (2)        none                 root
+SRAM wrapper      ``rse_sram_64x256``           one macro            
+Clock gate        ``rse_clock_gate``            none                 
+Synchronizer      ``rse_sync``                  none                 
+================= ============================= ==================== ========
+
+4 Record path
+=============
+
+4.1 Ingest and stripe assignment
+--------------------------------
+
+The ingest striper holds a skid buffer behind ``ing_tready`` and counts beats,
+units and stripes. Stripe k has its parity on drive p(k) = N-1-(k mod N) and
+its data unit j on drive (p(k)+1+j) mod N. The first data unit of stripe k+1
+therefore lands on p(k), the parity drive of stripe k. To keep every drive's
+units in stripe order, the parity slot of stripe k is reserved on p(k), and
+its descriptor pushed, when stripe k opens. A stripe opens only when both its
+first data drive and its parity drive have a free slot, because a full parity
+drive would otherwise lose a unit or a descriptor.
+
+``ing_tlast`` ends a packet of the front end and is only counted. A recording
+ends when software clears ``REC_EN``. The open unit is then filled with zero
+beats, the open stripe is closed with its parity over the units written, and
+the parity unit is drained before the record branch is gated off.
+
+4.2 Parity engine
+-----------------
+
+The engine keeps line k mod 16 for stripe k in four single-port accumulator
+banks. Beat b of a line lies in bank b mod 4 at address {line, b[3:2]}. The
+pipeline of one data beat is given in the following table.
+
+====== ======================================================================
+Edge   Step
+====== ======================================================================
+t      accumulator read of beat b issued (bank b mod 4)
+t+1    read data registered and XORed with the delayed ingest beat
+t+2    write-back to bank b mod 4
+====== ======================================================================
+
+The read at edge t+2 belongs to beat b+1 or b+2, so it never meets the
+write-back in one bank. The first data unit of a stripe writes without
+reading. The drain of line k starts once ingest has moved off drive p(k),
+reads only a bank that the ingest read and write-back leave free, and issues
+a read only when the stripe-buffer write two edges later is free. At full
+ingest rate the two free banks rotate with the ingest, so a drain that has
+found its phase reads one beat in every cycle.
+
+4.3 Drive queues and egress
+---------------------------
+
+Each drive queue holds four units in its stripe buffer at address
+{slot, beat}, and a four-entry descriptor FIFO in flip-flops. The buffer
+serves one access a cycle, by priority the ingest write, the drain write and
+the egress read. Descriptors leave in slot order, and a head descriptor is
+served only when its unit is complete.
+
+The egress arbiter serves the queues round robin onto two ports, granting a
+queue to one port at a time for a whole unit. It skips a queue that ingest or
+the drain writes or will write next. Without that rule both ports can lock
+step with the ingest after a pause, each granted the queue that ingest is
+about to write, so that together they send one unit in 16 cycles and the
+backlog grows.
+
+The gather has three register stages: the read register beside each buffer,
+one group register for each port in each group of four queues, and the final
+multiplexer and output register at the east edge. Reads are issued against
+credits for a skid FIFO at each port. The output register and its skid
+register form a register slice whose load enable is ``egrN_tready``, so a
+falling ready never loses or repeats a beat.
+
+5 Playback path
+===============
+
+5.1 Read issue and tags
+-----------------------
+
+The tracker issues one read request per data unit in recording order through
+a register slice loaded by ``rdq_ready``. Tags are handed out as u mod 16 and
+return in the same order, because units are released in order. Up to 16
+units are outstanding.
+
+5.2 Reorder banks
+-----------------
+
+Beat b of tag t is written to bank (b+t) mod 4 at address {t, b[3:2]}. The
+tag offset spreads interleaved tags over the banks, where a plain b mod 4
+lets four interleaved tags on both ports claim one bank for about eight
+cycles at a time. Each completion port feeds four write queues, one for each
+bank. In every cycle each bank serves, by priority, the playback read, then a
+beat of the head tag (straight from the input register, or from a queue),
+then the oldest waiting beat. Each bank chooses on its own, so one port can
+write several banks in one cycle.
+
+5.3 Completion map and release loop
+-----------------------------------
+
+The completion map holds one valid bit for each beat of each tag in
+flip-flops. The release loop reads the head tag's next bit and advances the
+head pointer in one cycle, with no SRAM in the loop. A tag is freed after its
+last beat has been read. The playback port has a register slice loaded by
+``pb_tready`` and a credit-based skid FIFO of at least five beats, bypassed
+when empty.
+
+5.4 Head-of-line latency
+------------------------
+
+A head-of-line completion beat reaches the playback port as shown in the
+following table.
+
+====== ======================================================================
+Edge   Step
+====== ======================================================================
+E0     beat accepted on ``cplN``, captured in the input register
+E1     bank write register beside the reorder banks, map bit set
+E2     SRAM write, release loop selects the beat
+E3     SRAM read
+E4     read data register
+E5     ``pb_tdata`` register, valid at the port
+====== ======================================================================
+
+The latency is five cycles against a limit of six.
+
+6 Clocks and reset
+==================
+
+6.1 Clocks and modes
+--------------------
+
+The clocks in each mode are given in the following table.
+
+=========== =============== ========= ====================================
+Clock       ``func``        ``shift`` Load
+=========== =============== ========= ====================================
+core_clk    740.7 ps        10 ns     datapath, control, crossings
+apb_clk     10 ns           10 ns     APB registers
+=========== =============== ========= ====================================
+
+Uncertainty is 22 ps for setup and 8 ps for hold on both clocks, with 5%
+derates early and late. The two clocks are asynchronous. Every path between
+them passes a two-flop synchronizer or is qualified by one, and is bounded by
+a maximum delay of one ``core_clk`` period, ignoring clock latency.
+
+6.2 Clock branches
+------------------
+
+``core_clk`` enters at the middle of the west edge. Three branch clock gates
+sit at the root: record (ingest, parity, drive queues, egress), playback
+(tracker, reorder banks, playback port) and always-on (registers, crossings).
+The always-on gate is held enabled and is kept so that the three branches see
+the same cell. A branch gate is enabled while its function runs, while its
+work drains and while the core reset is asserted, so that the synchronous
+reset reaches every branch. Every gate has ``scan_en`` as its test enable.
+Synthesis may add one level of leaf gates on register enables, no deeper.
+
+The insertion delay from ``core_clk`` to any sink is at most 380 ps at SS,
+budgeted as shown in the following table.
+
+===================================================== ===========
+Stage                                                 SS budget
+===================================================== ===========
+Port to root and trunk to the far corner (400 um)     190 ps
+Branch gate                                           30 ps
+Distribution to leaf gates and SRAM taps              70 ps
+Leaf gate and leaf net                                50 ps
+Margin for derate and imbalance                       40 ps
+===================================================== ===========
+
+Clock buffers and gates are SLVT on M5 to M7 with a non-default rule. The SRAM
+clock pins hang on their branch ahead of the register leaves, which gives the
+SRAM inputs hold margin and the read paths setup margin.
+
+6.3 Reset
+---------
+
+Each domain has its own synchronizer. The domain reset is asserted and
+released on clock edges and is used as a synchronous reset, because ASAP7
+scan flip-flops have no asynchronous reset. Registers whose data is qualified
+by a valid bit have no reset. The handshake registers of the ports are
+cleared one edge before the rest of the domain. The minimum lengths and the
+effect of each reset alone are given in the Dianthus-RSE interface
+specification, section 6.
+
+7 Memories
+==========
+
+All 24 SRAMs are ``fakeram7_64x256`` (33.25 x 46.8 um, one read-write port,
+pins on M4 along the left edge, obstructions on M1 to M4). The kit gives a
+typical-only Liberty view (218 ps clock to output, 50 ps setup and hold) and
+no simulation model, so the project has its own. Timing through the SRAMs is
+therefore an estimate, and the SRAM cell delays carry a 10% derate. Every
+SRAM input is driven from a register and every output is registered before
+any logic wider than a two-input gate.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The core is a rectangle of aspect 1.4:1, north-south longer, sized for 63%
+utilization of cells and macros. The first estimate gives about 235 um by
+330 um. The outline is fixed at RTL freeze from the synthesized area.
+
+8.2 Regions
+-----------
+
+The floorplan follows the data flow, as listed in the following table.
+
+============================ ================================================
+Region                       Contents
+============================ ================================================
+West strip, north            ingest registers and striper, facing ``ing_``
+Macro array, north and centre four rows of stripe buffers and a row of the
+                             four accumulator banks, in four columns of two
+                             mirrored pairs, each pair's pins facing a
+                             shared channel
+East strip                   final gather, egress slices and skid FIFOs;
+                             completion input registers further south
+South band                   the four reorder banks in a row, completion map
+                             and release loop; playback slice and skid FIFO
+                             in the south-west corner
+North edge                   APB registers, crossings, read issue, resets
+============================ ================================================
+
+Macros are placed R0 or MY only, so their M4 pins face a logic channel. A
+channel holds the SRAM input and read registers of the two macros it faces
+(about 1,040 flip-flops in each 46.8 um row, 624 um2) with two descriptor
+FIFOs and a share of the group registers. A 16 um channel would be 83% full
+before clock, hold and repeater cells, so the channels are 24 um wide. The
+widths across the array are derived in the following table.
+
+============================ ===========
+Strip, west to east          Width
+============================ ===========
+West strip                   15 um
+Macro columns, 4 x 33.25 um  133 um
+Channels, 2 x 24 um          48 um
+Gap between pair backs       6 um
+East strip                   33 um
+Core width                   235 um
+============================ ===========
+
+8.3 Pins
+--------
+
+The pins are placed by edge as listed in the following table. The ``egr`` and
+``cpl`` registers sit at the east edge and the ``pb`` registers in the
+south-west corner, so that the change order (``pb`` moved to the west half of
+the south edge, ``egr`` and ``cpl`` budgets tightened to 52%) is met by the
+base layout.
+
+==================================== =========================================
+Ports                                Edge
+==================================== =========================================
+``ing_*``                            west, north part
+``core_clk``                         west, middle
+``pb_*``                             west, south part beside the corner
+``egr0_*``, ``egr1_*``               east, north part
+``cpl0_*``, ``cpl1_*``               east, south part
+``rdq_*``, ``apb_*``, ``apb_clk``,   north, centre
+resets, ``scan_*``
+==================================== =========================================
+
+8.4 Power grid
+--------------
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, reached from
+the M1 rails and the SRAMs' M4 supply pins through straps and via stacks on
+the layers between. The static drop is at most 3% on each rail at the
+sign-off power corner, with each SRAM counted at 1.8 mW. There is one level,
+so the whole drop limit belongs to this block.
+
+9 Verification
+==============
+
+The reference model in SystemVerilog and the interface specification come
+before the RTL. The self-checking testbench is written from the interface
+specification and checks against the model. The playback tag and reorder
+protocol is model-checked in Murphi (section 10).
+
+The project's own checks cover what the sign-off command does not measure:
+utilization at the floorplan, SLVT share (at most 35% of instances), clock
+insertion (at most 380 ps), the idle-power ratio (at most 15% of full load), a
+scan shift simulation through every chain, and a four-state simulation in
+which no control output is unknown after reset. There is one level, so flat
+timing across a hierarchy does not apply.
