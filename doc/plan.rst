@@ -276,21 +276,21 @@ utilization of cells and macros. The first estimate gives about 235 um by
 
 The floorplan follows the data flow, as listed in the following table.
 
-============================ ================================================
-Region                       Contents
-============================ ================================================
-West strip, north            ingest registers and striper, facing ``ing_``
-Macro array, north and centre four rows of stripe buffers and a row of the
-                             four accumulator banks, in four columns of two
-                             mirrored pairs, each pair's pins facing a
-                             shared channel
-East strip                   final gather, egress slices and skid FIFOs;
-                             completion input registers further south
-South band                   the four reorder banks in a row, completion map
-                             and release loop; playback slice and skid FIFO
-                             in the south-west corner
-North edge                   APB registers, crossings, read issue, resets
-============================ ================================================
+============================== ================================================
+Region                         Contents
+============================== ================================================
+West strip, north              ingest registers and striper, facing ``ing_``
+Macro array, north and centre  four rows of stripe buffers and a row of the
+                               four accumulator banks, in four columns of two
+                               mirrored pairs, each pair's pins facing a
+                               shared channel
+East strip                     final gather, egress slices and skid FIFOs;
+                               completion input registers further south
+South band                     the four reorder banks in a row, completion map
+                               and release loop; playback slice and skid FIFO
+                               in the south-west corner
+North edge                     APB registers, crossings, read issue, resets
+============================== ================================================
 
 Macros are placed R0 or MY only, so their M4 pins face a logic channel. A
 channel holds the SRAM input and read registers of the two macros it faces

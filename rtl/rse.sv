@@ -212,20 +212,179 @@ module rse #(
   // --------------------------------------------------------------------------
 
   // record path begin
-  assign ing_tready  = 1'b0;
-  assign egr0_tdata  = '0;
-  assign egr0_tvalid = 1'b0;
-  assign egr0_tlast  = 1'b0;
-  assign egr0_tdest  = '0;
-  assign egr0_tuser  = '0;
-  assign egr1_tdata  = '0;
-  assign egr1_tvalid = 1'b0;
-  assign egr1_tlast  = 1'b0;
-  assign egr1_tdest  = '0;
-  assign egr1_tuser  = '0;
-  assign rec_busy    = 1'b0;
-  assign rec_units   = '0;
-  assign ing_packets = '0;
+  logic                              rec_start;
+  logic [NUM_DRIVES-1:0]             queue_slot_free;
+  logic [NUM_DRIVES-1:0]             queue_parity_pending;
+  logic [NUM_DRIVES-1:0]             queue_idle;
+  logic [NUM_DRIVES-1:0]             queue_head_ready;
+  logic [NUM_DRIVES-1:0][31:0]       queue_head_unit;
+  logic [NUM_DRIVES-1:0]             queue_read_request0;
+  logic [NUM_DRIVES-1:0]             queue_read_request1;
+  logic [NUM_DRIVES-1:0]             queue_read_drop0;
+  logic [NUM_DRIVES-1:0]             queue_read_drop1;
+  logic [NUM_DRIVES-1:0]             queue_read_valid;
+  logic [NUM_DRIVES-1:0]             queue_read_port;
+  logic [NUM_DRIVES-1:0][255:0]      queue_read_data;
+
+  logic                              ingest_take;
+  logic                              ingest_take_pending;
+  logic [3:0]                        ingest_take_beat;
+  logic [3:0]                        ingest_take_line;
+  logic                              ingest_take_first;
+  logic                              ingest_write_valid;
+  logic [NUM_DRIVES-1:0]             ingest_write_drive;
+  logic [NUM_DRIVES-1:0]             ingest_write_parity_drive;
+  logic                              ingest_write_open;
+  logic [3:0]                        ingest_write_beat;
+  logic [3:0]                        ingest_write_line;
+  logic                              ingest_write_first;
+  logic [255:0]                      ingest_write_data;
+  logic [NUM_DRIVES-1:0]             ingest_write_mask;
+  logic                              ingest_stripe_close;
+  logic                              ingest_stripe_release;
+  logic                              ingest_done;
+
+  logic                              drain_valid;
+  logic [NUM_DRIVES-1:0]             drain_drive;
+  logic [3:0]                        drain_beat;
+  logic [255:0]                      drain_data;
+  logic [NUM_DRIVES-1:0]             drain_busy;
+  logic [NUM_DRIVES-1:0]             drain_mask;
+  logic                              drain_line_free;
+  logic                              parity_idle;
+  logic                              egress_idle;
+
+  rse_ingest #(
+    .NUM_DRIVES (NUM_DRIVES)
+  ) u_ingest (
+    .clk                (rec_clk),
+    .aon_clk            (aon_clk),
+    .port_reset         (core_port_reset),
+    .reset              (core_reset),
+    .rec_enable         (rec_enable),
+    .rec_busy           (rec_busy),
+    .rec_units          (rec_units),
+    .ing_packets        (ing_packets),
+    .start              (rec_start),
+    .ing_tdata          (ing_tdata),
+    .ing_tvalid         (ing_tvalid),
+    .ing_tlast          (ing_tlast),
+    .ing_tready         (ing_tready),
+    .slot_free          (queue_slot_free),
+    .parity_pending     (queue_parity_pending),
+    .drain_busy         (drain_busy),
+    .queue_idle         (queue_idle),
+    .line_free          (drain_line_free),
+    .parity_idle        (parity_idle),
+    .egress_idle        (egress_idle),
+    .take               (ingest_take),
+    .take_pending       (ingest_take_pending),
+    .take_beat          (ingest_take_beat),
+    .take_line          (ingest_take_line),
+    .take_first         (ingest_take_first),
+    .write_valid        (ingest_write_valid),
+    .write_drive        (ingest_write_drive),
+    .write_parity_drive (ingest_write_parity_drive),
+    .write_open         (ingest_write_open),
+    .write_beat         (ingest_write_beat),
+    .write_line         (ingest_write_line),
+    .write_first        (ingest_write_first),
+    .write_data         (ingest_write_data),
+    .write_mask         (ingest_write_mask),
+    .stripe_close       (ingest_stripe_close),
+    .stripe_release     (ingest_stripe_release),
+    .ingest_done        (ingest_done)
+  );
+
+  rse_parity #(
+    .NUM_DRIVES (NUM_DRIVES)
+  ) u_parity (
+    .clk            (rec_clk),
+    .reset          (core_reset),
+    .start          (rec_start),
+    .take           (ingest_take),
+    .take_pending   (ingest_take_pending),
+    .take_beat      (ingest_take_beat),
+    .take_line      (ingest_take_line),
+    .take_first     (ingest_take_first),
+    .write_valid    (ingest_write_valid),
+    .write_beat     (ingest_write_beat),
+    .write_line     (ingest_write_line),
+    .write_first    (ingest_write_first),
+    .write_data     (ingest_write_data),
+    .stripe_close   (ingest_stripe_close),
+    .stripe_release (ingest_stripe_release),
+    .ingest_done    (ingest_done),
+    .drain_valid    (drain_valid),
+    .drain_drive    (drain_drive),
+    .drain_beat     (drain_beat),
+    .drain_data     (drain_data),
+    .drain_busy     (drain_busy),
+    .drain_mask     (drain_mask),
+    .line_free      (drain_line_free),
+    .parity_idle    (parity_idle)
+  );
+
+  for (genvar drive = 0; drive < NUM_DRIVES; drive++) begin : g_queue
+    rse_drive_queue u_queue (
+      .clk            (rec_clk),
+      .reset          (core_reset),
+      .start          (rec_start),
+      .rec_base       (rec_base),
+      .ingest_valid   (ingest_write_valid),
+      .ingest_select  (ingest_write_drive[drive]),
+      .ingest_open    (ingest_write_open),
+      .parity_select  (ingest_write_parity_drive[drive]),
+      .ingest_beat    (ingest_write_beat),
+      .ingest_data    (ingest_write_data),
+      .drain_valid    (drain_valid),
+      .drain_select   (drain_drive[drive]),
+      .drain_beat     (drain_beat),
+      .drain_data     (drain_data),
+      .read_request   ({queue_read_request1[drive], queue_read_request0[drive]}),
+      .read_drop      ({queue_read_drop1[drive], queue_read_drop0[drive]}),
+      .read_valid     (queue_read_valid[drive]),
+      .read_port      (queue_read_port[drive]),
+      .read_data      (queue_read_data[drive]),
+      .slot_free      (queue_slot_free[drive]),
+      .parity_pending (queue_parity_pending[drive]),
+      .head_ready     (queue_head_ready[drive]),
+      .head_unit      (queue_head_unit[drive]),
+      .idle           (queue_idle[drive])
+    );
+  end
+
+  rse_egress #(
+    .NUM_DRIVES (NUM_DRIVES)
+  ) u_egress (
+    .clk           (rec_clk),
+    .port_reset    (core_port_reset),
+    .reset         (core_reset),
+    .head_ready    (queue_head_ready),
+    .head_unit     (queue_head_unit),
+    .ingest_mask   (ingest_write_mask),
+    .drain_mask    (drain_mask),
+    .read_request0 (queue_read_request0),
+    .read_request1 (queue_read_request1),
+    .read_drop0    (queue_read_drop0),
+    .read_drop1    (queue_read_drop1),
+    .read_valid    (queue_read_valid),
+    .read_port     (queue_read_port),
+    .read_data     (queue_read_data),
+    .egr0_tdata    (egr0_tdata),
+    .egr0_tvalid   (egr0_tvalid),
+    .egr0_tlast    (egr0_tlast),
+    .egr0_tdest    (egr0_tdest),
+    .egr0_tuser    (egr0_tuser),
+    .egr0_tready   (egr0_tready),
+    .egr1_tdata    (egr1_tdata),
+    .egr1_tvalid   (egr1_tvalid),
+    .egr1_tlast    (egr1_tlast),
+    .egr1_tdest    (egr1_tdest),
+    .egr1_tuser    (egr1_tuser),
+    .egr1_tready   (egr1_tready),
+    .egress_idle   (egress_idle)
+  );
   // record path end
 
 endmodule
