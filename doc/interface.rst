@@ -101,7 +101,8 @@ stripe. A data unit that was never written counts as zero.
 3.2 Normal operation
 --------------------
 
-A recording starts when ``CTRL.REC_EN`` changes from 0 to 1. The engine copies
+A recording starts when ``CTRL.REC_EN`` changes from 0 to 1 and stays 1 for
+at least two ``core_clk`` cycles, which every APB write satisfies. The engine copies
 ``REC_BASE``, clears ``REC_UNITS`` and ``ING_PACKETS``, and raises
 ``ing_tready``. If the previous recording is still draining, the start is held
 until ``STATUS.REC_BUSY`` has fallen.
@@ -132,7 +133,9 @@ that port between them. The units of one drive leave in stripe order, and the
 parity unit of stripe k leaves after every unit of stripes before k on that
 drive. Which port carries a unit, and the order of units of different drives,
 is free. The two ports may carry units of two drives at once, including two
-drives of the same group of four.
+drives of the same group of four, but the units of one drive never overlap:
+the next unit of a drive starts only after the last beat of its previous unit
+has been transferred.
 
 With both ports always ready, egress keeps up with full-rate ingest from any
 backlog. After a pause of both ports the backlog clears and ``ing_tready``
@@ -172,7 +175,8 @@ rdq_unit    ``PB_BASE`` + k
 rdq_tag     u mod 16
 =========== ===============================================
 
-At most 16 units are outstanding. A tag is outstanding from its request's
+At most 16 units are outstanding, and at most one request is presented every
+second cycle. A tag is outstanding from its request's
 transfer on ``rdq`` until the last beat of its unit has been read for the
 playback port. Tags are therefore reused in order. ``rdq_valid`` stays 1 with
 unchanged fields until ``rdq_ready`` is 1.
@@ -184,7 +188,8 @@ The drives return each unit as 16 beats on ``cpl0`` or ``cpl1`` with ``tid``
 equal to the tag. The 16 beats of one tag arrive in order on one port, and the
 n-th beat received for a tag is beat n of its unit. Beats of different tags may
 interleave on one port and across the two ports, in any order of tags.
-``cpl0_tlast`` and ``cpl1_tlast`` are not used.
+``cpl0_tlast`` and ``cpl1_tlast`` are not used. If both ports deliver a beat
+of the same tag in one cycle, the beat on ``cpl1`` is treated as stray.
 
 A beat for a tag that is not outstanding, or a seventeenth beat for an
 outstanding tag, is a stray beat. It is accepted, dropped and counted in
@@ -217,7 +222,8 @@ the start.
 Playback stops early when ``CTRL.PB_EN`` changes from 1 to 0 before
 ``PB_DONE``. No new read request is issued, although one already presented on
 ``rdq`` stays until taken and counts as outstanding. A unit of which at least
-one beat has been sent on ``pb`` is completed with all 16 beats and
+one beat has been read for ``pb`` (presented there, or waiting in the playback
+skid FIFO) is completed with all 16 beats and
 ``pb_tlast``, as soon as its completions arrive. Every later outstanding tag
 stays allocated until all 16 of its beats have arrived. Those beats are
 dropped and are not counted as stray. ``STATUS.PB_BUSY`` then falls. The next
@@ -312,7 +318,14 @@ apb_rst_n    8 apb_clk cycles   synchronizer (2), handshake and domain
 
 Requests may be presented in the first cycle after a reset has been released
 at the pin. They are accepted once the synchronized reset has ended, at most 4
-cycles later.
+cycles later. An APB access begun while ``apb_rst_n`` is low completes 4
+``apb_clk`` cycles after its release.
+
+At power-up both resets must be asserted together, and ``core_rst_n`` must not
+be released before ``apb_rst_n``, so that the core never sees an enable of
+undefined value. After ``apb_rst_n`` the status registers read 0 until the
+first snapshot arrives, about 8 ``apb_clk`` cycles after the release, and the
+16-cycle rule of section 5.3 applies from then on.
 
 6.2 One domain alone
 --------------------
@@ -351,7 +364,8 @@ Reorder bank           one access a cycle, by priority playback read, then a
                        each bank chooses on its own
 Egress ports           a queue is granted to at most one port at a time, for
                        a whole unit; a queue that ingest or the drain writes,
-                       or will write next, waits for a later turn
+                       or will write next, waits for a later turn unless
+                       that writer is waiting for the queue's free slot
 Tags                   a tag is reused only after its unit has left the
                        reorder banks; a late beat for it is stray, or taken
                        as the new unit's if that has been requested

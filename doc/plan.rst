@@ -109,7 +109,8 @@ t+2    write-back to bank b mod 4
 
 The read at edge t+2 belongs to beat b+1 or b+2, so it never meets the
 write-back in one bank. The first data unit of a stripe writes without
-reading. The drain of line k starts once ingest has moved off drive p(k),
+reading. The drain of line k starts once ingest has moved off drive p(k), or
+once ingest has finished after a stop, when there is no next unit to move to,
 reads only a bank that the ingest read and write-back leave free, and issues
 a read only when the stripe-buffer write two edges later is free. At full
 ingest rate the two free banks rotate with the ingest, so a drain that has
@@ -129,7 +130,11 @@ queue to one port at a time for a whole unit. It skips a queue that ingest or
 the drain writes or will write next. Without that rule both ports can lock
 step with the ingest after a pause, each granted the queue that ingest is
 about to write, so that together they send one unit in 16 cycles and the
-backlog grows.
+backlog grows. The skip does not apply while the writer is waiting for that
+queue's free slot, because ingest would then wait on egress and egress on
+ingest. A drive's next unit is granted only after the last beat of its
+previous unit has been transferred, so a slow port cannot reorder the units of
+one drive.
 
 The gather has three register stages: the read register beside each buffer,
 one group register for each port in each group of four queues, and the final
@@ -354,3 +359,213 @@ insertion (at most 380 ps), the idle-power ratio (at most 15% of full load), a
 scan shift simulation through every chain, and a four-state simulation in
 which no control output is unknown after reset. There is one level, so flat
 timing across a hierarchy does not apply.
+
+10 Playback protocol model
+==========================
+
+The playback tag and reorder protocol of ``rse_playback`` is checked by two
+Murphi models in ``model/murphi``. ``make model`` runs both through
+``model/murphi/run.sh``, which generates each verifier with rumur, compiles it
+with ``-O2 -mcx16`` and fails when a model reports an error or runs past 300 s.
+The run is kept out of CI.
+
+10.1 Models
+-----------
+
+``playback_protocol.m`` holds the messages between software, the tracker, the
+drives and the playback sink. The read request, every completion beat and
+every playback beat is a message, with one slot on ``rdq``, on each completion
+port and on ``pb``. Each beat carries its unit, beat number, playback run and
+a stray mark as model data, so the sink can check what it receives. A message
+that arrives in a state that does not expect it fails an assertion.
+
+``playback_pipeline.m`` steps the tracker one ``core_clk`` edge at a time. It
+holds the input register of each completion port, the per-bank write queues of
+each port with their arrival order, the bank input registers, the SRAM
+contents, the completion map, the release loop, the read pipeline, the skid
+FIFO and the ``pb`` register slice. The stages follow the head-of-line table
+of the specification (E0 input register, E1 bank register and map bit, E2 SRAM
+write and loop selection, E3 SRAM read, E4 read data register, E5 ``pb``
+register). The only stalls are the completion ready, the read credits of the
+skid FIFO and the ``rdq`` and ``pb`` ready inputs.
+
+Both models check the following properties.
+
+=================== ==========================================================
+Property            Check
+=================== ==========================================================
+Ownership           a held tag belongs to unit u with u mod TAGS equal to the
+                    tag, between the head and the last issued unit; the
+                    drives and the tracker agree on every owed tag
+Data                every beat written or played is the beat requested for
+                    that unit and position in the current playback
+Order               units and beats leave in order, ``pb_tlast`` only on the
+                    last beat, and a playback never ends inside a unit
+Deadlock            from every state, playback can drain to idle, and a full
+                    playback can follow (Murphi liveness, checked as reachable)
+Bank access         one operation per bank and at most one read per cycle
+Queues              no write queue or skid FIFO overflow
+Head-of-line bound  a head-of-line beat is in the ``pb`` register within 6
+                    edges of its acceptance (pipeline model)
+=================== ==========================================================
+
+10.2 Sizes and results
+----------------------
+
+Requests already collide at the sizes below. Two ports with two or three tags
+interleave beats of different units on both ports, so a bank receives writes
+from both ports and a playback read in one cycle. Four beats over two banks
+place two beats of a tag in each bank, so the head tag, the other tag and the
+read meet on one bank. Three or four units wrap the tag ring, so a tag is
+reused while its earlier unit is still being played.
+
+The sizes and results are given in the following table (4 threads).
+
+==================== ====================== ======================
+Item                 playback_protocol.m    playback_pipeline.m
+==================== ====================== ======================
+Tags                 3                      2
+Beats a unit         4                      4
+Banks                not modelled           2
+Completion ports     2                      2
+Units a playback     1 to 4                 3
+Write queue depth    not modelled           2 per port and bank
+Skid FIFO            not modelled           4 beats
+Reachable states     532,982                938,598
+Run time             8 s                    262 s
+==================== ====================== ======================
+
+Nearly all of the pipeline model's time goes into the liveness check, which
+rumur runs on one thread. It is the model to cut down first if the run grows.
+
+10.3 Decisions
+--------------
+
+The interface specification left the following rules open. The models use
+them, and the RTL and the testbench must follow them.
+
+1. A start written while a stopped playback still drains waits until
+   ``PB_BUSY`` falls. It is cancelled if ``PB_EN`` falls again first.
+2. A unit counts as started once the release loop has read its first beat for
+   the ``pb`` port. The beat can then no longer be withdrawn, because
+   ``pb_tvalid`` may not fall before the transfer, so a stop completes that
+   unit. Section 4.4 of the Dianthus-RSE interface specification says
+   "presented on ``pb``" for this reason.
+3. A tag is outstanding from the edge after its ``rdq`` transfer. The input
+   register captures, with each beat, whether the tag was outstanding before
+   the acceptance edge, so a beat accepted at the edge of the transfer is
+   stray.
+4. A completion beat is classified against the tag state before the edge. A
+   beat for a tag that the release loop frees at the same edge is stray.
+5. A map bit is set only for a beat of an open tag. Beats of tags dropped by a
+   stop may still be written to the banks, but they never set a map bit.
+6. ``PB_BUSY`` falls only when every tag is free, ``rdq_valid`` is 0, and the
+   write queues, bank registers, read pipeline, skid FIFO and ``pb`` register
+   are empty.
+7. ``cplN_tready`` is registered. It is 1 only while playback is busy and every
+   write queue of the port has room for the beat in the input register and
+   one more beat.
+8. The head tag used for the bypass is the release loop's registered head
+   pointer. Among writes for one bank, a queued beat of the head tag goes
+   before the bypass beat, and other queued beats go oldest first, with port
+   0 first for beats of one cycle.
+9. A beat of another tag always spends one cycle in its queue, also when its
+   bank is idle.
+10. The loop reads only while the reads in flight, the skid FIFO and the
+    ``pb`` register hold fewer beats than the skid depth plus one.
+11. The head-of-line bound is checked only while ``pb_tready`` stays 1, and not
+    for units dropped by a stop.
+12. The drives never send a beat for a tag after its sixteenth beat once the
+    tag has been requested again. Such a beat cannot be told apart from the
+    new unit's beat (see CE-1).
+
+10.4 Counterexamples
+--------------------
+
+Each counterexample below led to a rule of section 3. Edges are counted from
+the first edge with ``PB_EN`` at 1 in the reduced model. The testbench
+replays the same order at full size, where the tag numbers carry over and beat
+3 of the model stands for beat 15.
+
+**CE-1 Stray beat taken as the first beat of a reissued tag (messages model with stray beats allowed during a reuse, rule 12)**
+
+================ ==========================================================
+Step             Event
+================ ==========================================================
+1                playback starts with ``PB_COUNT`` = 2
+2                ``rdq`` presents unit 0, tag 0, ``rdq_ready`` = 0
+3                ``cpl1`` presents a stray beat with tid 0
+4                ``rdq`` transfer of tag 0
+5                ``cpl1`` transfer of the stray beat, taken as beat 0 of unit 0
+================ ==========================================================
+
+The tracker cannot tell the stray from the unit's first beat. The replay test
+presents a tid 0 beat on ``cpl1`` with ``cpl1_tready`` held low by a full
+queue, lets ``rdq`` transfer tag 0, and expects the beat to be taken as beat 0
+of unit 0. That outcome is allowed, and the integration notes state rule 12.
+A second test accepts the stray at the same edge as the ``rdq`` transfer and
+expects ``CPL_STRAY`` to count it (rule 3).
+
+**CE-2 Stray beat counted as data after a same-cycle free (pipeline model, rule 4)**
+
+The first pipeline model compared the received count after the release loop
+had freed the tag in the same cycle. All beats of tag 1 (unit 1) arrived on
+``cpl0``, and a seventeenth tid 1 beat was accepted on ``cpl1`` one edge
+before the loop read beat 3 of tag 1. The count was already zero, so the stray
+was taken as beat 0. The replay test sends a seventeenth tid 1 beat on
+``cpl1`` at each of the five edges before ``pb`` shows the last beat of unit 1
+and expects ``CPL_STRAY`` to count it in every run.
+
+**CE-3 Stale map bit after a stop (pipeline model, rule 5)**
+
+The first pipeline model set a map bit for every bank write. The trace is
+given in the following table (2 tags, ``PB_COUNT`` = 3).
+
+====== ===================================================================
+Edge   Event
+====== ===================================================================
+1      playback starts
+3, 5   ``rdq`` transfers of unit 0 (tag 0) and unit 1 (tag 1)
+4-10   ``cpl0`` carries tag 0 beats 0 to 3 and tag 1 beat 0
+12-14  tag 0 is freed, ``rdq`` presents and transfers unit 2 (tag 0)
+15-16  ``cpl1`` carries unit 2 beats 0 and 1, ``cpl0`` tag 1 beat 1
+17-18  unit 0 starts on ``pb``, ``cpl0`` tag 1 beats 2 and 3
+18     ``PB_EN`` falls, tag 0 (unit 2) is dropped
+20     ``cpl1`` carries unit 2 beat 3
+21     tag 0 is freed (all beats arrived), and at the same edge unit 2
+       beat 0 leaves its queue and sets the map bit of free tag 0
+24     ``PB_BUSY`` falls and ``PB_EN`` rises
+27     ``rdq`` transfer of the new unit 0 on tag 0
+28     the loop reads beat 0 of tag 0 before it arrives
+====== ===================================================================
+
+Unit 2 beat 0 waited five cycles in its bank queue behind head-tag writes and
+playback reads, and its tag was freed before the write. The replay test stops
+playback while the last unit of a 16-tag window has beat 0 queued behind a
+burst of head-tag beats for the same bank, then delivers the rest of that
+unit, restarts at once and checks the first unit of the new playback.
+
+4.4 Ready rule without the in-flight beats
+
+A simpler ready rule, ``cplN_tready`` at 1 while every write queue of the
+port has one free entry, was also checked and gave no overflow at this size
+(1,003,198 states in 296 s). The model keeps rule 7, which holds by
+construction, because the reduced queues of two entries do not show whether
+the simpler rule is safe at full depth.
+
+10.5 Not covered
+----------------
+
+The models leave out the following, which the testbench must cover.
+
+* 16 tags, 16 beats, four banks and the real queue and skid depths.
+  Throughput of one beat a cycle (DR-2) is not checked.
+* Core reset and APB reset in mid-traffic (DR-6). ``PB_EN`` changes reach the
+  tracker at once, without the synchronizer.
+* The ``rdq_drive`` and ``rdq_unit`` fields, the data width, and the
+  ``CPL_STRAY`` and ``PB_UNITS`` counters.
+* Ingest, egress and the record path.
+
+The head-of-line bound of 6 held in every reachable state of the pipeline
+model. Whether 5 is also met was not checked. No deadlock on a stop and no queue overflow were found
+with the rules of section 3.
