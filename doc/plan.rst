@@ -72,6 +72,24 @@ Clock gate        ``rse_clock_gate``            none
 Synchronizer      ``rse_sync``                  none                 
 ================= ============================= ==================== ========
 
+3.1 Drive count
+---------------
+
+The drive count was set by trial synthesis at the slow corner, with every
+register kept under its source name. The counts are given in the following
+table. The plan's estimate of 80,000 cells at 16 drives is exceeded mainly by
+the playback tracker, whose eight write queues of four 256-bit entries and
+read and skid registers come to about 41,000 cells on their own. Eight drives
+come nearest the planned size, so ``NUM_DRIVES`` is 8. Each drive removed
+saves about 1,800 cells and one SRAM.
+
+============ ============ ========= =========== ================================
+NUM_DRIVES   Cells        Registers SRAMs       Run
+============ ============ ========= =========== ================================
+16           108,514      32,366    24          first synthesis, trial run 1
+8            94,233       26,570    16          trial run 2, chosen
+============ ============ ========= =========== ================================
+
 4 Record path
 =============
 
