@@ -77,18 +77,22 @@ Synchronizer      ``rse_sync``                  none
 
 The drive count was set by trial synthesis at the slow corner, with every
 register kept under its source name. The counts are given in the following
-table. The plan's estimate of 80,000 cells at 16 drives is exceeded mainly by
-the playback tracker, whose eight write queues of four 256-bit entries and
-read and skid registers come to about 41,000 cells on their own. Eight drives
-come nearest the planned size, so ``NUM_DRIVES`` is 8. Each drive removed
-saves about 1,800 cells and one SRAM.
+table. Without leaf clock gates, every register with an enable takes a
+multiplexer in front of it, and 16 drives come to 108,514 cells. With one
+level of leaf clock gates below the branch gates, 16 drives come to 78,948
+cells, the nearest the range allows to the planned 80,000, so ``NUM_DRIVES``
+is 16. Eight drives would give 62,528 cells. The largest single unit is the
+playback tracker, whose eight write queues of four 256-bit entries and read
+and skid registers come to about 41,000 cells without leaf gates.
 
-============ ============ ========= =========== ================================
-NUM_DRIVES   Cells        Registers SRAMs       Run
-============ ============ ========= =========== ================================
-16           108,514      32,366    24          first synthesis, trial run 1
-8            94,233       26,570    16          trial run 2, chosen
-============ ============ ========= =========== ================================
+============ =========== ============ ========= ===== ==========================
+NUM_DRIVES   Leaf gates  Cells        Registers SRAMs Run
+============ =========== ============ ========= ===== ==========================
+16           no          108,514      32,366    24    trial synthesis 1
+8            no          94,233       26,570    16    trial synthesis 2
+8            yes         62,528       26,570    16    trial synthesis 3
+16           yes         78,948       32,366    24    trial synthesis 4, chosen
+============ =========== ============ ========= ===== ==========================
 
 4 Record path
 =============

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rse #(
-  parameter int NUM_DRIVES = 8
+  parameter int NUM_DRIVES = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
