@@ -181,3 +181,5 @@ clean:
 	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/synth $(B)/layout $(B)/images
 
 FORCE:
+
+include checks.mk
