@@ -66,7 +66,7 @@ CLOCK_GATE_CELL   := ICGx1_ASAP7_75t_SL
 CORE_UTILIZATION  ?= 63
 CORE_ASPECT       ?= 1.4
 WEST_STRIP        := 15
-CHANNEL_WIDTH     := 24
+CHANNEL_WIDTH     := 27
 EAST_STRIP        := 33
 BACK_GAP          := 6
 NORTH_BAND_SHARE  := 0.4
@@ -158,20 +158,36 @@ $(eval $(call layout_stage,global_route,$(B)/layout/detail_place.odb,$(GROUTE_SE
 
 floorplan: $(B)/layout/power_grid.odb $(B)/images/floorplan.png
 place:     $(B)/layout/detail_place.odb $(B)/images/global_place.png $(B)/images/detail_place.png
-groute:    $(B)/layout/global_route.odb
+groute:    $(B)/layout/global_route.odb $(B)/images/detail_place.png $(B)/images/congestion.png
 
 # ----------------------------------------------------------------------------
 #  Pictures and checks
 # ----------------------------------------------------------------------------
 
-LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-PICTURE       := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+LAYOUT_VIEWER    := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+PICTURE          := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
+CONGESTION_LAYER ?= M6
 
-$(B)/images/floorplan.png: $(B)/layout/power_grid.odb
-	DEF=$(B)/layout/power_grid.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(B)/logs/image_floorplan.log 2>&1
+# Pictures follow stamps of their inputs too. The floorplan is drawn from the
+# power grid stage and the congestion over the placed cells.
+picture_def = $(B)/layout/$(if $(filter floorplan,$(1)),power_grid,$(1)).def
 
-$(B)/images/%.png: $(B)/layout/%.odb
-	DEF=$(B)/layout/$*.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(B)/logs/image_$*.log 2>&1
+$(B)/stamps/image_congestion: $(B)/layout/global_route.odb FORCE | $(DIRS)
+	$(call stamp,$(B)/layout/detail_place.def $(B)/layout/global_route.congestion flow/congestion_image.tcl,$(CONGESTION_LAYER))
+
+$(B)/stamps/image_%: $(B)/layout/%.odb FORCE | $(DIRS)
+	$(call stamp,$(call picture_def,$*) flow/image.tcl,)
+
+$(B)/stamps/image_floorplan: $(B)/layout/power_grid.odb FORCE | $(DIRS)
+	$(call stamp,$(call picture_def,floorplan) flow/image.tcl,)
+
+$(B)/images/congestion.png: $(B)/stamps/image_congestion
+	DEF=$(B)/layout/detail_place.def CONGESTION_MAP=$(B)/layout/global_route.congestion \
+	  CONGESTION_LAYER=$(CONGESTION_LAYER) IMAGE=$@ \
+	  $(PICTURE) flow/congestion_image.tcl > $(B)/logs/image_congestion.log 2>&1
+
+$(B)/images/%.png: $(B)/stamps/image_%
+	DEF=$(call picture_def,$*) IMAGE=$@ $(PICTURE) flow/image.tcl > $(B)/logs/image_$*.log 2>&1
 
 check-floorplan: $(B)/layout/floorplan.odb $(B)/layout/detail_place.odb
 	FLOORPLAN_DEF=$(B)/layout/floorplan.def PLACED_DEF=$(B)/layout/detail_place.def \

@@ -11,5 +11,6 @@ check_placement -verbose
 
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
+write_verilog [file rootname $::env(OUT_DEF)].v
 
 source [file dirname [info script]]/reports.tcl

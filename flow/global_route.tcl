@@ -15,6 +15,30 @@ global_route -allow_congestion -verbose \
 write_db $::env(OUT_DB)
 
 # ----------------------------------------------------------------------------
+#  Congestion map
+# ----------------------------------------------------------------------------
+
+# Capacity and usage of every gcell by layer, for the congestion picture,
+# since the viewer can't read this database.
+set grid   [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set map [open [file rootname $::env(OUT_DB)].congestion w]
+puts $map "x $grid_x"
+puts $map "y $grid_y"
+foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    for {set i 0} {$i < [llength $grid_x]} {incr i} {
+        set values {}
+        for {set j 0} {$j < [llength $grid_y]} {incr j} {
+            lappend values [$grid getCapacity $layer $i $j] [$grid getUsage $layer $i $j]
+        }
+        puts $map "$name $i $values"
+    }
+}
+close $map
+
+# ----------------------------------------------------------------------------
 #  Overflow by region
 # ----------------------------------------------------------------------------
 
