@@ -43,7 +43,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 #  Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages and hints lead the equivalence check through the clock gates.
+set hints [file dirname $::env(NETLIST)]/hints
+synthesize -effort $::env(SYNTH_EFFORT) -stages $hints
+write_hints $hints
 
 set reports $::env(REPORT_DIR)
 report_results > $reports/synth_results.rpt
