@@ -40,3 +40,14 @@ early-check: $(B)/layout/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(B)/signoff/early
 
 floorplan-check: check-floorplan
+
+# ----------------------------------------------------------------------------
+#  Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_THREADS ?= 4
+
+equiv-check: $(B)/layout/detail_place.odb
+	tools/equiv.sh --top $(DESIGN) --netlist $(B)/layout/detail_place.def --out $(B)/equiv \
+	  --lib "$(LIB_FILES)" --lef "$(LEF_FILES)" --hints $(B)/synth/hints \
+	  --threads $(EQUIV_THREADS) $(RTL_FILES)

@@ -1,0 +1,43 @@
+.. ============================================================================
+..  runs.rst                        Run table of the rse level
+.. ============================================================================
+
+====================================================
+Dianthus-RSE run table
+====================================================
+
+1 Runs
+======
+
+Each run of the layout flow that decided something is listed in the
+following table. Timing is at the slow corner with 5% derates and 22 ps of
+uncertainty and ideal clocks, after detailed placement (placed) and with
+global-route wires (GR). Overflow is the global router's, in tracks. No run
+has reached detailed routing yet, so there is no DRC count. Area is the
+standard-cell and macro area in um2.
+
+======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
+Run     Drives     Change                         WNS (ps)  TNS (ps)  Hold (ps) GR WNS   Overflow   Util.   Area
+======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
+full    16         no leaf gates                  +44.5     0         +20.5     n/a      85,715     68.1%   58,749
+gap     16         rows 4.32 um apart             +42.8     0         +20.5     n/a      18,684     68.0%   58,618
+leaf    16         leaf clock gates               +17.7     0         +9.7      n/a      22,690     67.8%   55,711
+d8u     8          leaf gates, 47% utilization    +20.3     0         +20.5     -207.7   392 gcells 51.0%   39,755
+d8a     8          leaf gates, aspect 1.04        +13.6     0         +8.9      -51.9    635 gcells 68.2%   39,684
+base    16         committed flow, leaf gates     +31.9     0         +9.3      -845.4   18,349     67.8%   55,719
+r1      16         channel regions                -13.9     -20.7     +20.5     -380.1   446,288    68.9%   56,645
+r2      16         regions, 4 gate levels         -88.7     -18,830   +20.8     -296.0   32,551     68.2%   56,067
+r3      16         regions, 2 levels, 27 um       -42.7     -345.5    +20.0     -170.3   19,498     68.2%   56,032
+r4      16         r3, south band 32.8 um         -150.2    -2,840    +20.5     -261.0   16,823     68.3%   56,096
+r5      16         r4, ingest write region        -118.9    -3,901    +20.5     -848.7   48,850     68.2%   56,022
+======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
+
+The runs were made on commits between b47d440 and 125ec14 with the flow
+settings each row names. Run r3 is the committed configuration.
+
+2 Records
+=========
+
+The runs that set the flow are recorded on their own pages: channel regions
+(runs r1 to r3), the south band (run r4) and the ingest write region (run
+r5).
