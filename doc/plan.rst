@@ -492,7 +492,11 @@ them, and the RTL and the testbench must follow them.
    before the bypass beat, and other queued beats go oldest first, with port
    0 first for beats of one cycle.
 9. A beat of another tag always spends one cycle in its queue, also when its
-   bank is idle.
+   bank is idle. The RTL departs from this rule: such a beat is written
+   straight to its bank when the bank is idle and neither port has a beat
+   queued for it, because the extra cycle stalls playback when tags stream at
+   one beat a cycle on one port. The model's head-of-line and queue bounds
+   assume the rule, so this path is covered by simulation only.
 10. The loop reads only while the reads in flight, the skid FIFO and the
     ``pb`` register hold fewer beats than the skid depth plus one.
 11. The head-of-line bound is checked only while ``pb_tready`` stays 1, and not

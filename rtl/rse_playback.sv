@@ -192,6 +192,26 @@ module rse_playback #(
     end
   end
 
+  // A tag opens one edge after its rdq transfer. A beat taken at the edge
+  // of the transfer is then still judged against the closed tag, and is
+  // stray.
+  logic       rdq_taken;
+  logic [3:0] taken_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rdq_taken <= 1'b0;
+    end else begin
+      rdq_taken <= rdq_valid & rdq_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rdq_valid & rdq_ready) begin
+      taken_tag <= rdq_tag;
+    end
+  end
+
   // tag ring
   always_ff @(posedge clk) begin
     if (reset | flush) begin
@@ -233,7 +253,7 @@ module rse_playback #(
     for (int t = 0; t < TAGS; t++) begin
       if (reset | flush) begin
         live[t] <= 1'b0;
-      end else if (issued & (alloc_tag == 4'(t))) begin
+      end else if (rdq_taken & (taken_tag == 4'(t))) begin
         live[t] <= 1'b1;
       end else if (release_free & (head_tag == 4'(t))) begin
         live[t] <= 1'b0;
@@ -248,7 +268,7 @@ module rse_playback #(
       if (reset | flush) begin
         received[t]   <= 5'd0;
         bank_ready[t] <= '0;
-      end else if (issued & (alloc_tag == 4'(t))) begin
+      end else if (rdq_taken & (taken_tag == 4'(t))) begin
         received[t]   <= 5'd0;
         bank_ready[t] <= BANKS'(1) << (t % BANKS);
       end else if (arrival[t]) begin
@@ -454,7 +474,9 @@ module rse_playback #(
 
   // Priority per bank: playback read, then a beat of the head tag (queued,
   // then bypassing), then the oldest queued beat, then an input beat whose
-  // queues are empty.
+  // queues are empty. A beat of another tag goes straight to an idle bank,
+  // because holding it in its queue for a cycle stalls playback when the
+  // next tag streams in on one port while the head tag plays.
   always_comb begin
     for (int j = 0; j < BANKS; j++) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -572,6 +594,7 @@ module rse_playback #(
   // --------------------------------------------------------------------------
 
   logic [BEATS-1:0] beat_map [TAGS];
+  logic [TAGS-1:0]  map_open;
   logic [TAGS-1:0]  head_tag_hot;
   logic [BEATS-1:0] head_beat_hot;
   logic [3:0]       head_beat;
@@ -582,6 +605,15 @@ module rse_playback #(
   logic [2:0]       credit;
   logic             pb_sent;
 
+  // A beat of a tag dropped by a stop can still leave its queue after the
+  // stop. It is written to its bank but sets no map bit, so that no later
+  // use of the tag can find the bit and read stale data.
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      map_open[t] = live[t] & (~stopping | (head_tag_hot[t] & head_started));
+    end
+  end
+
   // A bank write sets its map bit one edge later, so the release loop also
   // matches the write waiting in the head bank's register.
   always_ff @(posedge clk) begin
@@ -591,7 +623,7 @@ module rse_playback #(
           beat_map[t][b] <= 1'b0;
         end else if (release_free & head_tag_hot[t]) begin
           beat_map[t][b] <= 1'b0;
-        end else if (bank_write[(b + t) % BANKS] & (bank_addr[(b + t) % BANKS] == {4'(t), 2'(b / 4)})) begin
+        end else if (map_open[t] & bank_write[(b + t) % BANKS] & (bank_addr[(b + t) % BANKS] == {4'(t), 2'(b / 4)})) begin
           beat_map[t][b] <= 1'b1;
         end
       end
@@ -812,14 +844,19 @@ module rse_playback #(
   end
 
   // The credit check, input valid and busy use a copy of the ready
-  // register, so that the port flop drives its pin alone.
+  // register, so that the port flop drives its pin alone. Ready falls at
+  // the edge where playback ends, together with busy.
+  logic ready_open;
+
+  assign ready_open = active & ~finish;
+
   always_ff @(posedge clk) begin
     if (port_reset | reset) begin
       cpl_tready <= '0;
       cpl_ready  <= '0;
     end else begin
-      cpl_tready <= active ? queue_room : '0;
-      cpl_ready  <= active ? queue_room : '0;
+      cpl_tready <= ready_open ? queue_room : '0;
+      cpl_ready  <= ready_open ? queue_room : '0;
     end
   end
 
@@ -833,7 +870,7 @@ module rse_playback #(
 
   assign tags_complete  = &(~live | tag_full);
   assign last_unit_sent = pb_last_sent & (units_left == 32'd1);
-  assign drained        = stopping & ~rdq_valid & ~head_started & tags_complete & queues_empty
+  assign drained        = stopping & ~rdq_valid & ~rdq_taken & ~head_started & tags_complete & queues_empty
                         & ~|bank_enable & ~|read_valid & skid_empty & ~pb_tvalid & ~pb_sent;
   assign pb_busy        = active | rdq_valid | (~pb_enable & (|cpl_ready | |in_valid));
 
