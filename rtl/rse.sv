@@ -212,6 +212,8 @@ module rse #(
   // --------------------------------------------------------------------------
 
   // record path begin
+  localparam int CHANNEL_SIZE = (NUM_DRIVES + 1) / 2;
+
   logic                              rec_start;
   logic [NUM_DRIVES-1:0]             queue_slot_free;
   logic [NUM_DRIVES-1:0]             queue_parity_pending;
@@ -222,8 +224,8 @@ module rse #(
   logic [NUM_DRIVES-1:0]             queue_read_request1;
   logic [NUM_DRIVES-1:0]             queue_read_drop0;
   logic [NUM_DRIVES-1:0]             queue_read_drop1;
-  logic [NUM_DRIVES-1:0]             queue_read_valid;
-  logic [NUM_DRIVES-1:0]             queue_read_port;
+  logic [NUM_DRIVES-1:0]             queue_read_valid0;
+  logic [NUM_DRIVES-1:0]             queue_read_valid1;
   logic [NUM_DRIVES-1:0][255:0]      queue_read_data;
 
   logic                              ingest_take;
@@ -232,14 +234,16 @@ module rse #(
   logic [3:0]                        ingest_take_line;
   logic                              ingest_take_first;
   logic                              ingest_write_valid;
-  logic [NUM_DRIVES-1:0]             ingest_write_drive;
-  logic [NUM_DRIVES-1:0]             ingest_write_parity_drive;
-  logic                              ingest_write_open;
   logic [3:0]                        ingest_write_beat;
   logic [3:0]                        ingest_write_line;
   logic                              ingest_write_first;
-  logic [255:0]                      ingest_write_data;
   logic [NUM_DRIVES-1:0]             ingest_write_mask;
+  logic [1:0]                        ingest_channel_valid;
+  logic [NUM_DRIVES-1:0]             ingest_channel_select;
+  logic [NUM_DRIVES-1:0]             ingest_channel_parity_select;
+  logic [1:0]                        ingest_channel_open;
+  logic [1:0][3:0]                   ingest_channel_beat;
+  logic [1:0][255:0]                 ingest_channel_data;
   logic                              ingest_stripe_close;
   logic                              ingest_stripe_release;
   logic                              ingest_done;
@@ -257,43 +261,45 @@ module rse #(
   rse_ingest #(
     .NUM_DRIVES (NUM_DRIVES)
   ) u_ingest (
-    .clk                (rec_clk),
-    .aon_clk            (aon_clk),
-    .port_reset         (core_port_reset),
-    .reset              (core_reset),
-    .rec_enable         (rec_enable),
-    .rec_busy           (rec_busy),
-    .rec_units          (rec_units),
-    .ing_packets        (ing_packets),
-    .start              (rec_start),
-    .ing_tdata          (ing_tdata),
-    .ing_tvalid         (ing_tvalid),
-    .ing_tlast          (ing_tlast),
-    .ing_tready         (ing_tready),
-    .slot_free          (queue_slot_free),
-    .parity_pending     (queue_parity_pending),
-    .drain_busy         (drain_busy),
-    .queue_idle         (queue_idle),
-    .line_free          (drain_line_free),
-    .parity_idle        (parity_idle),
-    .egress_idle        (egress_idle),
-    .take               (ingest_take),
-    .take_pending       (ingest_take_pending),
-    .take_beat          (ingest_take_beat),
-    .take_line          (ingest_take_line),
-    .take_first         (ingest_take_first),
-    .write_valid        (ingest_write_valid),
-    .write_drive        (ingest_write_drive),
-    .write_parity_drive (ingest_write_parity_drive),
-    .write_open         (ingest_write_open),
-    .write_beat         (ingest_write_beat),
-    .write_line         (ingest_write_line),
-    .write_first        (ingest_write_first),
-    .write_data         (ingest_write_data),
-    .write_mask         (ingest_write_mask),
-    .stripe_close       (ingest_stripe_close),
-    .stripe_release     (ingest_stripe_release),
-    .ingest_done        (ingest_done)
+    .clk                   (rec_clk),
+    .aon_clk               (aon_clk),
+    .port_reset            (core_port_reset),
+    .reset                 (core_reset),
+    .rec_enable            (rec_enable),
+    .rec_busy              (rec_busy),
+    .rec_units             (rec_units),
+    .ing_packets           (ing_packets),
+    .start                 (rec_start),
+    .ing_tdata             (ing_tdata),
+    .ing_tvalid            (ing_tvalid),
+    .ing_tlast             (ing_tlast),
+    .ing_tready            (ing_tready),
+    .slot_free             (queue_slot_free),
+    .parity_pending        (queue_parity_pending),
+    .drain_busy            (drain_busy),
+    .queue_idle            (queue_idle),
+    .line_free             (drain_line_free),
+    .parity_idle           (parity_idle),
+    .egress_idle           (egress_idle),
+    .take                  (ingest_take),
+    .take_pending          (ingest_take_pending),
+    .take_beat             (ingest_take_beat),
+    .take_line             (ingest_take_line),
+    .take_first            (ingest_take_first),
+    .write_valid           (ingest_write_valid),
+    .write_beat            (ingest_write_beat),
+    .write_line            (ingest_write_line),
+    .write_first           (ingest_write_first),
+    .write_mask            (ingest_write_mask),
+    .channel_valid         (ingest_channel_valid),
+    .channel_select        (ingest_channel_select),
+    .channel_parity_select (ingest_channel_parity_select),
+    .channel_open          (ingest_channel_open),
+    .channel_beat          (ingest_channel_beat),
+    .channel_data          (ingest_channel_data),
+    .stripe_close          (ingest_stripe_close),
+    .stripe_release        (ingest_stripe_release),
+    .ingest_done           (ingest_done)
   );
 
   rse_parity #(
@@ -311,7 +317,7 @@ module rse #(
     .write_beat     (ingest_write_beat),
     .write_line     (ingest_write_line),
     .write_first    (ingest_write_first),
-    .write_data     (ingest_write_data),
+    .channel_data   (ingest_channel_data),
     .stripe_close   (ingest_stripe_close),
     .stripe_release (ingest_stripe_release),
     .ingest_done    (ingest_done),
@@ -326,25 +332,26 @@ module rse #(
   );
 
   for (genvar drive = 0; drive < NUM_DRIVES; drive++) begin : g_queue
+    localparam int CHANNEL = drive / CHANNEL_SIZE;
+
     rse_drive_queue u_queue (
       .clk            (rec_clk),
       .reset          (core_reset),
       .start          (rec_start),
       .rec_base       (rec_base),
-      .ingest_valid   (ingest_write_valid),
-      .ingest_select  (ingest_write_drive[drive]),
-      .ingest_open    (ingest_write_open),
-      .parity_select  (ingest_write_parity_drive[drive]),
-      .ingest_beat    (ingest_write_beat),
-      .ingest_data    (ingest_write_data),
+      .ingest_valid   (ingest_channel_valid[CHANNEL]),
+      .ingest_select  (ingest_channel_select[drive]),
+      .ingest_open    (ingest_channel_open[CHANNEL]),
+      .parity_select  (ingest_channel_parity_select[drive]),
+      .ingest_beat    (ingest_channel_beat[CHANNEL]),
+      .ingest_data    (ingest_channel_data[CHANNEL]),
       .drain_valid    (drain_valid),
       .drain_select   (drain_drive[drive]),
       .drain_beat     (drain_beat),
       .drain_data     (drain_data),
       .read_request   ({queue_read_request1[drive], queue_read_request0[drive]}),
       .read_drop      ({queue_read_drop1[drive], queue_read_drop0[drive]}),
-      .read_valid     (queue_read_valid[drive]),
-      .read_port      (queue_read_port[drive]),
+      .read_valid     ({queue_read_valid1[drive], queue_read_valid0[drive]}),
       .read_data      (queue_read_data[drive]),
       .slot_free      (queue_slot_free[drive]),
       .parity_pending (queue_parity_pending[drive]),
@@ -368,8 +375,8 @@ module rse #(
     .read_request1 (queue_read_request1),
     .read_drop0    (queue_read_drop0),
     .read_drop1    (queue_read_drop1),
-    .read_valid    (queue_read_valid),
-    .read_port     (queue_read_port),
+    .read_valid0   (queue_read_valid0),
+    .read_valid1   (queue_read_valid1),
     .read_data     (queue_read_data),
     .egr0_tdata    (egr0_tdata),
     .egr0_tvalid   (egr0_tvalid),

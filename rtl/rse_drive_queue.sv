@@ -25,8 +25,7 @@ module rse_drive_queue (
   // egress
   input  logic [1:0]   read_request,
   output logic [1:0]   read_drop,
-  output logic         read_valid,
-  output logic         read_port,
+  output logic [1:0]   read_valid,
   output logic [255:0] read_data,
 
   // status
@@ -197,12 +196,12 @@ module rse_drive_queue (
     if (reset) begin
       access_valid <= 1'b0;
       data_valid   <= 1'b0;
-      read_valid   <= 1'b0;
+      read_valid   <= '0;
       read_drop    <= '0;
     end else begin
       access_valid <= read_serve;
       data_valid   <= access_valid;
-      read_valid   <= data_valid;
+      read_valid   <= {data_valid && data_port, data_valid && !data_port};
       read_drop    <= read_request & {2{write_busy}};
     end
   end
@@ -210,7 +209,6 @@ module rse_drive_queue (
   always_ff @(posedge clk) begin
     access_port <= read_request[1];
     data_port   <= access_port;
-    read_port   <= data_port;
   end
 
   // The buffer output holds between reads, so the read register loads on
@@ -219,7 +217,7 @@ module rse_drive_queue (
     read_data <= ram_rdata;
   end
 
-  assign idle = count == 3'd0 && !access_valid && !data_valid && !read_valid;
+  assign idle = count == 3'd0 && !access_valid && !data_valid && read_valid == '0;
 
   // --------------------------------------------------------------------------
   //  Assertions

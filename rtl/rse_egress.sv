@@ -21,8 +21,8 @@ module rse_egress #(
   output logic [NUM_DRIVES-1:0]        read_request1,
   input  logic [NUM_DRIVES-1:0]        read_drop0,
   input  logic [NUM_DRIVES-1:0]        read_drop1,
-  input  logic [NUM_DRIVES-1:0]        read_valid,
-  input  logic [NUM_DRIVES-1:0]        read_port,
+  input  logic [NUM_DRIVES-1:0]        read_valid0,
+  input  logic [NUM_DRIVES-1:0]        read_valid1,
   input  logic [NUM_DRIVES-1:0][255:0] read_data,
 
   // egress ports
@@ -42,7 +42,8 @@ module rse_egress #(
   output logic                         egress_idle
 );
 
-  localparam int GROUPS       = (NUM_DRIVES + 3) / 4;
+  localparam int GROUP_SIZE   = (NUM_DRIVES + 1) / 2;
+  localparam int GROUPS       = (NUM_DRIVES + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int CREDIT_WIDTH = $clog2(SKID_DEPTH + 1);
   localparam int INDEX_WIDTH  = $clog2(SKID_DEPTH);
 
@@ -55,6 +56,7 @@ module rse_egress #(
   logic                  port_free     [2];
   logic                  port_idle     [2];
   logic [NUM_DRIVES-1:0] read_drop     [2];
+  logic [NUM_DRIVES-1:0] read_valid    [2];
   logic                  egr_tready    [2];
   logic [255:0]          egr_tdata     [2];
   logic                  egr_tvalid    [2];
@@ -65,6 +67,8 @@ module rse_egress #(
 
   assign read_drop[0]  = read_drop0;
   assign read_drop[1]  = read_drop1;
+  assign read_valid[0] = read_valid0;
+  assign read_valid[1] = read_valid1;
   assign egr_tready[0] = egr0_tready;
   assign egr_tready[1] = egr1_tready;
 
@@ -246,13 +250,15 @@ module rse_egress #(
     //  Group registers
     // ------------------------------------------------------------------------
 
+    // One group holds the queues of one channel, so the gather leaves each
+    // channel as one 256-bit bus per port.
     logic [GROUPS-1:0] group_valid;
     logic [255:0]      group_data [GROUPS];
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
 
-      localparam int FIRST = 4 * group;
-      localparam int SIZE  = (NUM_DRIVES - FIRST < 4) ? NUM_DRIVES - FIRST : 4;
+      localparam int FIRST = GROUP_SIZE * group;
+      localparam int SIZE  = (NUM_DRIVES - FIRST < GROUP_SIZE) ? NUM_DRIVES - FIRST : GROUP_SIZE;
 
       logic         select_any;
       logic [255:0] select_data;
@@ -261,12 +267,11 @@ module rse_egress #(
         select_any  = 1'b0;
         select_data = '0;
         for (int member = 0; member < SIZE; member++) begin
-          if (read_valid[FIRST+member] && read_port[FIRST+member] == 1'(port)) begin
+          if (read_valid[port][FIRST+member]) begin
             select_any = 1'b1;
           end
           select_data = select_data
-                      | (read_data[FIRST+member]
-                         & {256{read_valid[FIRST+member] && read_port[FIRST+member] == 1'(port)}});
+                      | (read_data[FIRST+member] & {256{read_valid[port][FIRST+member]}});
         end
       end
 
@@ -310,7 +315,7 @@ module rse_egress #(
 
     // The entry enables are decoded a stage early and come from registers.
     assign fifo_push       = |group_valid;
-    assign fifo_push_next  = |(read_valid & (port == 0 ? ~read_port : read_port));
+    assign fifo_push_next  = |read_valid[port];
     assign fifo_write_next = !fifo_push ? fifo_write_ptr
                            : (fifo_write_ptr == INDEX_WIDTH'(SKID_DEPTH - 1)) ? '0
                            : fifo_write_ptr + INDEX_WIDTH'(1);

@@ -41,14 +41,18 @@ module rse_ingest #(
 
   // write stage
   output logic                  write_valid,
-  output logic [NUM_DRIVES-1:0] write_drive,
-  output logic [NUM_DRIVES-1:0] write_parity_drive,
-  output logic                  write_open,
   output logic [3:0]            write_beat,
   output logic [3:0]            write_line,
   output logic                  write_first,
-  output logic [255:0]          write_data,
   output logic [NUM_DRIVES-1:0] write_mask,
+
+  // channel copies of the write stage
+  output logic [1:0]            channel_valid,
+  output logic [NUM_DRIVES-1:0] channel_select,
+  output logic [NUM_DRIVES-1:0] channel_parity_select,
+  output logic [1:0]            channel_open,
+  output logic [1:0][3:0]       channel_beat,
+  output logic [1:0][255:0]     channel_data,
 
   // stripe events
   output logic                  stripe_close,
@@ -57,6 +61,7 @@ module rse_ingest #(
 );
 
   localparam int                    LAST_UNIT    = NUM_DRIVES - 2;
+  localparam int                    CHANNEL_SIZE = (NUM_DRIVES + 1) / 2;
   localparam logic [NUM_DRIVES-1:0] FIRST_DRIVE  = NUM_DRIVES'(1);
   localparam logic [NUM_DRIVES-1:0] SECOND_DRIVE = NUM_DRIVES'(2);
   localparam logic [NUM_DRIVES-1:0] LAST_DRIVE   = {1'b1, {(NUM_DRIVES-1){1'b0}}};
@@ -96,7 +101,8 @@ module rse_ingest #(
   assign accepting_next = start_now || (accepting && rec_enable);
   assign flush_now      = rec_busy && !accepting && buffer_count == 2'd0 && beat == 4'd0
                        && !flush_end && !ingest_done;
-  assign all_idle       = ingest_done && parity_idle && (&queue_idle) && egress_idle;
+  assign all_idle       = ingest_done && channel_valid == '0 && parity_idle && (&queue_idle)
+                       && egress_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -259,6 +265,11 @@ module rse_ingest #(
   //  Write stage
   // --------------------------------------------------------------------------
 
+  logic [NUM_DRIVES-1:0] write_drive;
+  logic [NUM_DRIVES-1:0] write_parity_drive;
+  logic                  write_open;
+  logic [255:0]          write_data;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
@@ -279,14 +290,76 @@ module rse_ingest #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  //  Channel copies
+  // --------------------------------------------------------------------------
+
+  // One copy of the write stage sits in each channel of the macro array and
+  // feeds only the queues and accumulator banks beside it. A single stage
+  // cannot reach the far columns in one cycle, so the queue writes come one
+  // edge later than the write stage.
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+
+    localparam int FIRST = channel * CHANNEL_SIZE;
+    localparam int SIZE  = (channel == 0) ? CHANNEL_SIZE : NUM_DRIVES - CHANNEL_SIZE;
+
+    logic            copy_valid;
+    logic [SIZE-1:0] copy_select;
+    logic [SIZE-1:0] copy_parity_select;
+    logic            copy_open;
+    logic [3:0]      copy_beat;
+    logic [255:0]    copy_data;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        copy_valid <= 1'b0;
+      end else begin
+        copy_valid <= write_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_valid) begin
+        copy_select        <= write_drive[FIRST +: SIZE];
+        copy_parity_select <= write_parity_drive[FIRST +: SIZE];
+        copy_open          <= write_open;
+        copy_beat          <= write_beat;
+        copy_data          <= write_data;
+      end
+    end
+
+    assign channel_valid[channel]               = copy_valid;
+    assign channel_select[FIRST +: SIZE]        = copy_select;
+    assign channel_parity_select[FIRST +: SIZE] = copy_parity_select;
+    assign channel_open[channel]                = copy_open;
+    assign channel_beat[channel]                = copy_beat;
+    assign channel_data[channel]                = copy_data;
+
+  end
+
+  // --------------------------------------------------------------------------
+  //  Egress skip mask
+  // --------------------------------------------------------------------------
+
   // Egress skips the queues ingest writes now or next. A queue that ingest
-  // waits on for a free slot stays open to egress.
+  // waits on for a free slot stays open to egress. The second register lines
+  // the mask up with the writes from the channel copies.
+  logic [NUM_DRIVES-1:0] take_mask;
+
   always_ff @(posedge clk) begin
     if (reset || !rec_busy || ingest_done) begin
+      take_mask <= '0;
+    end else begin
+      take_mask <= (drive & (slot_free | {NUM_DRIVES{!unit_start}}))
+                 | (next_drive & slot_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       write_mask <= '0;
     end else begin
-      write_mask <= (drive & (slot_free | {NUM_DRIVES{!unit_start}}))
-                  | (next_drive & slot_free);
+      write_mask <= take_mask;
     end
   end
 

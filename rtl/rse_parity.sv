@@ -19,7 +19,7 @@ module rse_parity #(
   input  logic [3:0]            write_beat,
   input  logic [3:0]            write_line,
   input  logic                  write_first,
-  input  logic [255:0]          write_data,
+  input  logic [1:0][255:0]     channel_data,
   input  logic                  stripe_close,
   input  logic                  stripe_release,
   input  logic                  ingest_done,
@@ -45,7 +45,6 @@ module rse_parity #(
   logic [3:0]   back_beat;
   logic [3:0]   back_line;
   logic         back_first;
-  logic [255:0] back_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,12 +54,13 @@ module rse_parity #(
     end
   end
 
+  // The delayed beat itself is the channel copy of the write stage, which
+  // loads at the same edge as this stage.
   always_ff @(posedge clk) begin
     if (write_valid) begin
       back_beat  <= write_beat;
       back_line  <= write_line;
       back_first <= write_first;
-      back_data  <= write_data;
     end
   end
 
@@ -180,6 +180,8 @@ module rse_parity #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
+    localparam int CHANNEL = bank / 2;
+
     logic       write_back;
     logic       ingest_read;
     logic       drain_read;
@@ -215,10 +217,11 @@ module rse_parity #(
 
     // XOR register, also the bank write data. The first data unit of a
     // stripe masks the read data off, and a drain read passes straight in.
+    // Banks 0 and 1 face the west channel, banks 2 and 3 the east one.
     always_ff @(posedge clk) begin
       if (write_back || capture) begin
         bank_wdata[bank] <= (bank_rdata[bank] & {256{capture || !back_first}})
-                          ^ (back_data & {256{write_back}});
+                          ^ (channel_data[CHANNEL] & {256{write_back}});
       end
     end
 
