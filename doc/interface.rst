@@ -133,7 +133,7 @@ that port between them. The units of one drive leave in stripe order, and the
 parity unit of stripe k leaves after every unit of stripes before k on that
 drive. Which port carries a unit, and the order of units of different drives,
 is free. The two ports may carry units of two drives at once, including two
-drives of the same group of four, but the units of one drive never overlap:
+drives of one gather group, but the units of one drive never overlap:
 the next unit of a drive starts only after the last beat of its previous unit
 has been transferred.
 

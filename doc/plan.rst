@@ -125,7 +125,7 @@ pipeline of one data beat is given in the following table.
 Edge   Step
 ====== ======================================================================
 t      accumulator read of beat b issued (bank b mod 4)
-t+1    read data registered and XORed with the delayed ingest beat
+t+1    read data registered and XORed with the channel copy of the beat
 t+2    write-back to bank b mod 4
 ====== ======================================================================
 
@@ -159,8 +159,15 @@ previous unit has been transferred, so a slow port cannot reorder the units of
 one drive.
 
 The gather has three register stages: the read register beside each buffer,
-one group register for each port in each group of four queues, and the final
-multiplexer and output register at the east edge. Reads are issued against
+one group register for each port in each group, and the final multiplexer
+and output register at the east edge. A group is the eight queues whose
+buffers face one channel, so each channel carries the gather of one group.
+Two queues of one group can be granted to the two ports at once, which is why
+each port has its own group register.
+
+Ingest writes reach the queues from a copy of the write stage in each
+channel, one edge after the write stage itself, so that no 256-bit bus crosses
+the die in one cycle. The egress skip mask is delayed by the same edge. Reads are issued against
 credits for a skid FIFO at each port. The output register and its skid
 register form a register slice whose load enable is ``egrN_tready``, so a
 falling ready never loses or repeats a beat.
@@ -322,7 +329,8 @@ North edge                     APB registers, crossings, read issue, resets
 Macros are placed R0 or MY only, so their M4 pins face a logic channel. A
 channel holds the SRAM input and read registers of the two macros it faces
 (about 1,040 flip-flops in each 46.8 um row, 624 um2) with two descriptor
-FIFOs and a share of the group registers. A 16 um channel would be 83% full
+FIFOs, the group registers of its group and one copy of the ingest write
+stage (about 280 flip-flops). A 16 um channel would be 83% full
 before clock, hold and repeater cells, so the channels are 24 um wide. The
 widths across the array are derived in the following table.
 

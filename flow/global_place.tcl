@@ -15,10 +15,20 @@ set channel_members {
     {^u_parity\.bank_\w+\\?\[(\d+)\\?\]}                         bank
     {^u_parity\.g_bank\\?\[(\d+)\\?\]\.}                         bank
     {^u_egress\.g_port\\?\[\d\\?\]\.group_\w+\\?\[(\d+)\\?\]}    group
+    {^u_ingest\.g_channel\\?\[(\d+)\\?\]\.}                       group
 }
 set queue_sram {g_queue\[%d\].u_queue.u_buffer.u_ram}
 set bank_sram  {u_parity.g_bank\[%d\].u_bank.u_ram}
-set group_size 4
+
+# One egress group, and one copy of the ingest write stage, serve each
+# channel, so a group spans half of the stripe buffers.
+set queue_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "g_queue*" [$inst getName]]} {
+        incr queue_count
+    }
+}
+set group_size [expr {($queue_count + 1) / 2}]
 
 # Without these regions the placer, swelling cells where the SRAM pins crowd
 # the channel, moved a fifth of the queue registers into the outer strips,
