@@ -321,9 +321,9 @@ at the pin. They are accepted once the synchronized reset has ended, at most 4
 cycles later. An APB access begun while ``apb_rst_n`` is low completes 4
 ``apb_clk`` cycles after its release.
 
-At power-up both resets must be asserted together, and ``core_rst_n`` must not
-be released before ``apb_rst_n``, so that the core never sees an enable of
-undefined value. After ``apb_rst_n`` the status registers read 0 until the
+While ``apb_rst_n`` is low the core treats ``REC_EN`` and ``PB_EN`` as 0, so
+the two resets may be released in either order and the core never acts on
+the power-up value of an APB register. After ``apb_rst_n`` the status registers read 0 until the
 first snapshot arrives, about 8 ``apb_clk`` cycles after the release, and the
 16-cycle rule of section 5.3 applies from then on.
 

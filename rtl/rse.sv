@@ -154,7 +154,7 @@ module rse #(
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .core_clk        (aon_clk),
-    .core_reset      (core_reset),
+    .apb_rst_n       (apb_rst_n),
     .rec_enable      (rec_enable),
     .rec_base        (rec_base),
     .pb_enable       (pb_enable),

@@ -21,10 +21,7 @@ module rse_regs #(
   output logic        apb_pslverr,
 
   input  logic        core_clk,
-  // Nothing here is cleared by the core reset
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        core_reset,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        apb_rst_n,
   output logic        rec_enable,
   output logic [31:0] rec_base,
   output logic        pb_enable,
@@ -190,14 +187,30 @@ module rse_regs #(
   // The synchronizer keeps following CTRL through a core reset. Cleared, it
   // would hand the core a fresh rise of an enable that stayed set, and the
   // core would start again on its own.
+  logic [1:0] ctrl_seen;
+  logic       apb_live;
+
   rse_sync #(
     .WIDTH (2)
   ) u_ctrl_sync (
     .clk   (core_clk),
     .reset (1'b0),
     .d     ({ctrl_pb_en, ctrl_rec_en}),
-    .q     ({pb_enable, rec_enable})
+    .q     (ctrl_seen)
   );
+
+  // The raw APB reset pin masks the enables, so that a core leaving reset
+  // before the APB registers have been cleared never acts on their
+  // power-up value.
+  rse_sync u_apb_live_sync (
+    .clk   (core_clk),
+    .reset (1'b0),
+    .d     (apb_rst_n),
+    .q     (apb_live)
+  );
+
+  assign rec_enable = ctrl_seen[0] & apb_live;
+  assign pb_enable  = ctrl_seen[1] & apb_live;
 
   // --------------------------------------------------------------------------
   //  Status into apb_clk
