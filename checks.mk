@@ -24,7 +24,7 @@ tools-check:
 # ----------------------------------------------------------------------------
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(B)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(B)/signoff/function
 
 reset-check:
 	RESET_X_DIR=$(B)/reset_x scripts/reset_x.sh

@@ -125,8 +125,8 @@ if {$east_strip < $::env(EAST_STRIP)} {
 
 # Macro corners stand on the 48 nm grid of the M4 tracks, which the SRAM
 # height keeps, so every pin lies on a track. Stripe buffers fill the columns
-# in drive order from the north, so that the four queues of an egress group
-# share a column or a channel, with the accumulator row below them. The
+# in drive order from the north, so that the eight queues of an egress group
+# face one channel, with the accumulator row below them. The
 # reorder row lies flush with the south edge.
 set track_y       0.048
 set buffer_rows   [expr {[llength $buffers] / 4}]

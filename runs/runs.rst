@@ -30,14 +30,17 @@ r2      16         regions, 4 gate levels         -88.7     -18,830   +20.8     
 r3      16         regions, 2 levels, 27 um       -42.7     -345.5    +20.0     -170.3   19,498     68.2%   56,032
 r4      16         r3, south band 32.8 um         -150.2    -2,840    +20.5     -261.0   16,823     68.3%   56,096
 r5      16         r4, ingest write region        -118.9    -3,901    +20.5     -848.7   48,850     68.2%   56,022
+c1      16         channel copies and groups      -22.1     -40.3     +16.7     -95.2    15,877     68.1%   55,671
+c2      16         c1, south band 32.2 um         -62.1     -520.8    +20.7     n/a      3,394      68.0%   55,544
 ======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
 
-The runs were made on commits between b47d440 and 125ec14 with the flow
-settings each row names. Run r3 is the committed configuration.
+Runs full to r5 were made on commits between b47d440 and 125ec14, and c1 and
+c2 on commit fbe8441, with the flow settings each row names. Run c2 is the
+committed floor plan.
 
 2 Records
 =========
 
 The runs that set the flow are recorded on their own pages: channel regions
-(runs r1 to r3), the south band (run r4) and the ingest write region (run
-r5).
+(runs r1 to r3), the south band (run r4), the ingest write region (run r5)
+and the south band with the channel copies (runs c1 and c2).
