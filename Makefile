@@ -16,6 +16,7 @@ include tools/tools.mk
 #  Platform
 # ----------------------------------------------------------------------------
 
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
@@ -41,7 +42,7 @@ LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
                   DHLx* DLLx* SDF* ICG*
 
-export DESIGN THREADS PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS
+export FLOW_HOME DESIGN THREADS PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS
 
 # ----------------------------------------------------------------------------
 #  Sources and constraints

@@ -302,8 +302,9 @@ any logic wider than a two-input gate.
 -----------
 
 The core is a rectangle of aspect 1.4:1, north-south longer, sized for 63%
-utilization of cells and macros. The first estimate gives about 235 um by
-330 um. The outline is fixed at RTL freeze from the synthesized area.
+utilization of cells and macros. The first estimate gave about 235 um by
+330 um, and the present netlist gives 241.6 um by 338.3 um. The outline is
+fixed at RTL freeze from the synthesized area.
 
 8.2 Regions
 -----------
@@ -330,20 +331,32 @@ Macros are placed R0 or MY only, so their M4 pins face a logic channel. A
 channel holds the SRAM input and read registers of the two macros it faces
 (about 1,040 flip-flops in each 46.8 um row, 624 um2) with two descriptor
 FIFOs, the group registers of its group and one copy of the ingest write
-stage (about 280 flip-flops). A 16 um channel would be 83% full
-before clock, hold and repeater cells, so the channels are 24 um wide. The
-widths across the array are derived in the following table.
+stage (about 280 flip-flops). A 16 um channel would be 83% full before clock,
+hold and repeater cells. The wiring sets the width as well. At its middle a
+channel carries 256 ingest bits, 256 drain bits and 512 bits of gather for
+its group, 1,024 tracks, against about 1,100 tracks of a 24 um channel on
+M3, M5 and M7 after the router's 25% reduction. The channels are 27 um wide
+to leave room for the clock and for repeaters. The widths across the array
+are derived in the following table for the outline of 241.6 by 338.3 um that
+63% utilization gives the netlist of 16 drives.
 
 ============================ ===========
 Strip, west to east          Width
 ============================ ===========
 West strip                   15 um
 Macro columns, 4 x 33.25 um  133 um
-Channels, 2 x 24 um          48 um
+Channels, 2 x 27 um          54 um
 Gap between pair backs       6 um
-East strip                   33 um
-Core width                   235 um
+East strip                   33.55 um
+Core width                   241.6 um
 ============================ ===========
+
+The macro rows stand 4.32 um apart, so that wires across a column have M2
+and M4 beside M6, which alone crosses an SRAM. Of the height left over by the
+array, the north band takes 20% and the south band 80% (32.2 um), because the
+south band carries the completion data to the reorder banks and their read
+data to the playback port in the south-west corner. The runs behind these
+choices are recorded under runs/.
 
 8.3 Pins
 --------
@@ -389,6 +402,100 @@ insertion (at most 380 ps), the idle-power ratio (at most 15% of full load), a
 scan shift simulation through every chain, and a four-state simulation in
 which no control output is unknown after reset. There is one level, so flat
 timing across a hierarchy does not apply.
+
+9.1 Testbench runs
+------------------
+
+The testbench ``rse_tb`` holds one ``rse`` at its default size and reads
+``NUM_DRIVES`` from the ID register. It models the partners of every stream:
+an ingest source, the drives (an egress sink that stores every unit by drive
+and unit index, a read request sink and a completion source that returns each
+unit on ``cpl0`` or ``cpl1`` with tags interleaved and out of order), a
+playback sink and an APB master. The reference model in SystemVerilog gives the
+units that each drive must receive, in order, from the beats that ingest took,
+and the read requests and playback data from the stored drive contents.
+
+The following checks apply in every run:
+
+* every unit on egress against the model, in order for each drive, with
+  ``tdest``, ``tuser`` and ``tlast`` framing, and no drive on both ports at once,
+* every ``rdq`` request and every ``pb`` beat against the model, with ``pb_tlast``
+  on the sixteenth beat,
+* valid and payload held until the transfer on ``egr0``, ``egr1``, ``rdq`` and
+  ``pb``,
+* handshake outputs at 0 from the third edge of a core reset until the engine is
+  enabled again, and ``apb_pready`` at 0 from the third edge of an APB reset,
+* no wait state on APB, except up to four after a reset is released,
+* no unknown value on a handshake output or on APB read data after reset, in
+  the four-state simulator,
+* a watchdog of 150,000 core cycles.
+
+Each run is selected with ``+test=NAME`` and takes ``+seed=N``. The runs are
+listed in the following table.
+
+============= =============================================================== ==========
+Run           Covers                                                          Finding
+============= =============================================================== ==========
+workload      A recording of 17 stripes and part of another, so that the      DR-4
+              parity rotation and the accumulator lines turn over, then a
+              second recording while the first plays back. Prints
+              ``record_gbps``, ``playback_gbps`` and ``hol_latency_cycles``.
+idle          A short recording and its playback, then both stopped while
+              APB reads run. Prints ``idle_start_ns`` and ``idle_end_ns``
+              around the window for idle power. Every handshake output
+              stays at 0.
+backpressure  Recording and playback together with the ready inputs of        DR-7
+              ``egr0``, ``egr1``, ``rdq`` and ``pb`` toggling every cycle,
+              random, in bursts and sparse, and gaps in ingest and
+              completion valid.
+record_end    Stops after 0 and 1 beats, at unit and stripe boundaries and    R5
+              one beat either side, across the unit index wrap, with beats
+              still offered (``ing_tready`` falls in time and the held beat
+              opens the next recording), and a restart while the previous
+              recording drains. ``ing_tlast`` never, always and at random.
+              Egress held with 3, 6 and 12 beats unsent, while
+              ``REC_BUSY`` must stay 1.
+core_reset    Core reset of 16 cycles with 16 tags outstanding and both       DR-6, DR-8
+              egress ports inside a unit, and once at a random point. An
+              APB access in the first cycle after, registers kept, status
+              zero, engine stopped until the enables are written again,
+              then stray beats counted in ``CPL_STRAY``.
+apb_reset     APB reset of 8 cycles reaching the pin at six positions around  DR-8
+              a STATUS read, a CTRL write that stops and a CTRL write that
+              starts, at random points of the core clock. An access in the
+              first cycle after, registers zero, and the core stops as for
+              a register stop and keeps its counters.
+both_reset    Both resets at their minimum lengths at power-up and twice in   DR-5
+              mid-traffic, each followed by full recording and playback.
+hol           Tags t and t+4 streamed on the two ports so that one port       DR-1, R3
+              builds a backlog, then the head tag on that port, for each
+              port. Then the next tags stream at one beat a cycle on
+              ``cpl0`` while the head tag plays, from four offsets, and
+              ``pb`` must not pause.
+interleave    Four tags beat by beat on each completion port, then random     DR-2
+              interleave. Playback must run at one beat a cycle. Prints
+              ``interleave_playback_gbps``.
+egress        Both egress ports paused under full-rate ingest and released:   DR-3, R1, R2
+              ingest must return to one beat a cycle, and both ports must
+              carry units of one group together. Then slow random
+              egress with full queues at every stripe opening, and one port
+              paused.
+pb_stop       Playback stop with 16 tags outstanding, unit 1 half sent,       DR-6, R4
+              later units complete and a request presented on ``rdq``:
+              unit 1 completes with ``pb_tlast``, nothing later is sent,
+              stray beats are counted (also a train of them meeting the
+              last completion beats), no request follows. Then a stop with
+              ``pb`` held inside unit 0, and a full playback whose last
+              beats are held on ``pb`` while ``PB_BUSY`` must stay 1.
+regs          Reset values, address bits [1:0] ignored, read-write
+              patterns, ``apb_pslverr`` on read-only and unmapped
+              addresses, refused writes while an enable is 1, and status
+              read 17 APB cycles after an event.
+============= =============================================================== ==========
+
+The figures of the workload run are compared with the specification's limits
+in the testbench itself, so a run below one beat a cycle or over six cycles of
+head-of-line latency fails.
 
 10 Playback protocol model
 ==========================
