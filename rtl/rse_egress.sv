@@ -90,10 +90,20 @@ module rse_egress #(
   //  Round-robin arbiter
   // --------------------------------------------------------------------------
 
+  logic [NUM_DRIVES-1:0] still_sending [2];
+  logic [NUM_DRIVES-1:0] eligible_early;
+  logic [NUM_DRIVES-1:0] last_choice;
   logic [NUM_DRIVES-1:0] eligible;
   logic [NUM_DRIVES-1:0] eligible_high;
+  logic [NUM_DRIVES-1:0] before_high;
+  logic [NUM_DRIVES-1:0] before_all;
   logic [NUM_DRIVES-1:0] round_mask;
+  logic [NUM_DRIVES-1:0] ahead [NUM_DRIVES];
+  logic [NUM_DRIVES-1:0] blocked;
   logic [NUM_DRIVES-1:0] choice;
+  logic                  high_any;
+  logic                  eligible_any;
+  logic                  port_open;
   logic                  grant_any;
   logic                  grant_port;
   logic                  turn;
@@ -101,20 +111,66 @@ module rse_egress #(
   // A queue is eligible with a complete head, no unit of its own still on
   // either port and no writer about to use it. Waiting for the previous unit
   // to leave keeps the units of one drive in order across the two ports.
-  assign eligible      = head_ready & ~ingest_mask & ~drain_mask
-                       & ~sending[0] & ~sending[1];
-  assign eligible_high = eligible & round_mask;
-  assign choice        = (|eligible_high) ? eligible_high & (~eligible_high + NUM_DRIVES'(1))
-                                          : eligible & (~eligible + NUM_DRIVES'(1));
-  assign grant_any     = (|eligible) && (port_free[0] || port_free[1]);
-  assign grant_port    = !port_free[0] || (port_free[1] && turn);
 
+  // The ready, drain and sending terms are registered a cycle early, and the
+  // grant of that cycle is masked here. A head stops being ready only when its
+  // own queue is read, so the early copy can lag a new head but never a lost
+  // one. The drain mask is a cycle late, which is safe because the first drain
+  // write comes later still and a read it meets is dropped and issued again.
+  // The ingest mask comes straight from a register and is used as it is.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eligible_early <= '0;
+      last_choice    <= '0;
+    end else begin
+      eligible_early <= head_ready & ~drain_mask & ~still_sending[0] & ~still_sending[1];
+      last_choice    <= choice & {NUM_DRIVES{port_open}};
+    end
+  end
+
+  assign eligible      = eligible_early & ~last_choice & ~ingest_mask;
+  assign eligible_high = eligible & round_mask;
+  assign high_any      = |eligible_high;
+  assign eligible_any  = |eligible;
+
+  // The round starts above the last choice and wraps. The drives ahead of
+  // each drive in the round depend on the mask register alone, so a choice
+  // takes one masked OR over the eligible vector.
+  for (genvar drive = 0; drive < NUM_DRIVES; drive++) begin : g_choice
+    for (genvar other = 0; other < NUM_DRIVES; other++) begin : g_other
+      if (other < drive) begin : g_below
+        assign ahead[drive][other] = round_mask[other] || !round_mask[drive];
+      end else begin : g_above
+        assign ahead[drive][other] = round_mask[other] && !round_mask[drive];
+      end
+    end
+
+    assign blocked[drive] = |(eligible & ahead[drive]);
+  end
+
+  assign choice = eligible & ~blocked;
+
+  // Next round mask
+  assign before_high[0] = 1'b0;
+  assign before_all[0]  = 1'b0;
+
+  for (genvar drive = 1; drive < NUM_DRIVES; drive++) begin : g_before
+    assign before_high[drive] = |eligible_high[drive-1:0];
+    assign before_all[drive]  = |eligible[drive-1:0];
+  end
+
+  assign port_open  = port_free[0] || port_free[1];
+  assign grant_any  = eligible_any && port_open;
+  assign grant_port = !port_free[0] || (port_free[1] && turn);
+
+  // The next mask holds the drives above the choice, which are those with
+  // an eligible queue below them in the part of the round that was used.
   always_ff @(posedge clk) begin
     if (reset) begin
       round_mask <= '0;
       turn       <= 1'b0;
     end else if (grant_any) begin
-      round_mask <= ~(choice | (choice - NUM_DRIVES'(1)));
+      round_mask <= high_any ? before_high : before_all;
       turn       <= !grant_port;
     end
   end
@@ -136,6 +192,7 @@ module rse_egress #(
     logic                    drop;
     logic                    done;
     logic                    issue;
+    logic                    taking;
     logic                    granted;
     logic                    fifo_pop;
 
@@ -143,7 +200,8 @@ module rse_egress #(
     // grant is held until every request has had its answer.
     assign done    = grant_valid && remaining == 5'd0 && !request_valid && !request_waiting && !drop;
     assign issue   = grant_valid && remaining != 5'd0 && (credit != '0 || fifo_pop);
-    assign granted = grant_any && grant_port == 1'(port);
+    assign taking  = port_open && grant_port == 1'(port);
+    assign granted = taking && eligible_any;
 
     assign port_free[port]    = !grant_valid || done;
     assign grant_vector[port] = grant;
@@ -153,13 +211,13 @@ module rse_egress #(
     //  Grant and read issue
     // ------------------------------------------------------------------------
 
-    logic [3:0] choice_drive;
-
+    // The header is loaded the cycle after the grant, so the drive number is
+    // encoded from the grant register and stays off the arbiter path.
     always_comb begin
-      choice_drive = '0;
+      grant_drive = '0;
       for (int drive = 0; drive < NUM_DRIVES; drive++) begin
-        if (choice[drive]) begin
-          choice_drive = choice_drive | 4'(drive);
+        if (grant[drive]) begin
+          grant_drive = grant_drive | 4'(drive);
         end
       end
     end
@@ -175,15 +233,18 @@ module rse_egress #(
         request         <= '0;
         drop            <= 1'b0;
       end else begin
-        if (granted) begin
-          grant_valid <= 1'b1;
+        // A free port loads the choice even when it is empty, which keeps the
+        // eligible vector out of the grant enables.
+        if (taking) begin
+          grant_valid <= eligible_any;
           grant       <= choice;
-          remaining   <= 5'd16;
+        end else if (done) begin
+          grant_valid <= 1'b0;
+          grant       <= '0;
+        end
+        if (granted) begin
+          remaining <= 5'd16;
         end else begin
-          if (done) begin
-            grant_valid <= 1'b0;
-            grant       <= '0;
-          end
           remaining <= remaining - {4'd0, issue} + {4'd0, drop};
         end
         credit          <= credit - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(drop)
@@ -192,12 +253,6 @@ module rse_egress #(
         request_waiting <= request_valid;
         request         <= grant & {NUM_DRIVES{issue}};
         drop            <= |read_drop[port];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (granted) begin
-        grant_drive <= choice_drive;
       end
     end
 
@@ -454,7 +509,7 @@ module rse_egress #(
         sending_drives <= '0;
       end else begin
         sent_last      <= out_valid && egr_tready[port] && out_last;
-        sending_drives <= (sending_drives & ~sent_drive) | (choice & {NUM_DRIVES{granted}});
+        sending_drives <= (sending_drives & ~sent_drive) | (choice & {NUM_DRIVES{taking}});
       end
     end
 
@@ -462,7 +517,8 @@ module rse_egress #(
       sent_dest <= out_dest;
     end
 
-    assign sending[port] = sending_drives;
+    assign sending[port]       = sending_drives;
+    assign still_sending[port] = sending_drives & ~sent_drive;
 
     assign egr_tdata[port]  = out_data;
     assign egr_tvalid[port] = out_valid;
@@ -509,5 +565,11 @@ module rse_egress #(
 
   a_exclusive_request: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (read_request[0] & read_request[1]) == '0);
+
+  a_grant_ready: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    grant_any |-> (choice & ~head_ready) == '0);
+
+  a_grant_idle: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    grant_any |-> (choice & (sending[0] | sending[1])) == '0);
 
 endmodule
