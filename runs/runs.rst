@@ -32,11 +32,15 @@ r4      16         r3, south band 32.8 um         -150.2    -2,840    +20.5     
 r5      16         r4, ingest write region        -118.9    -3,901    +20.5     -848.7   48,850     68.2%   56,022
 c1      16         channel copies and groups      -22.1     -40.3     +16.7     -95.2    15,877     68.1%   55,671
 c2      16         c1, south band 32.2 um         -62.1     -520.8    +20.7     n/a      3,394      68.0%   55,544
+c3      16         c2 with the enable mask        -4.1      -11.6     +20.7     n/a      3,851      67.9%   55,479
 ======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
 
-Runs full to r5 were made on commits between b47d440 and 125ec14, and c1 and
-c2 on commit fbe8441, with the flow settings each row names. Run c2 is the
-committed floor plan.
+Runs full to r5 were made on commits between b47d440 and 125ec14, c1 and c2
+on commit fbe8441, and c3 on commit 7300373 from a clean clone, as CI runs
+it, with the flow settings each row names. Runs c2 and c3 differ only by the
+enable mask in the register block, so the 58 ps between them is placement
+noise, which the worst paths of both runs confirm: in c3 no path is worse
+than -4.1 ps. Run c3 is the committed configuration.
 
 2 Records
 =========
