@@ -41,7 +41,9 @@ module rse_drive_queue (
   // --------------------------------------------------------------------------
 
   logic ingest_write;
+  logic ingest_last;
   logic drain_write;
+  logic drain_last;
   logic write_busy;
   logic push;
   logic reserve;
@@ -50,14 +52,14 @@ module rse_drive_queue (
 
   logic [1:0] head;
   logic [1:0] tail;
-  logic [2:0] count;
-  logic [3:0] complete;
   logic [1:0] ingest_slot;
   logic [1:0] parity_slot;
   logic [3:0] read_beat;
 
   assign ingest_write = ingest_valid && ingest_select;
+  assign ingest_last  = ingest_write && ingest_beat == 4'd15;
   assign drain_write  = drain_valid && drain_select;
+  assign drain_last   = drain_write && drain_beat == 4'd15;
   assign write_busy   = ingest_write || drain_write;
   assign push         = ingest_write && ingest_beat == 4'd0;
   assign reserve      = ingest_valid && ingest_open && parity_select;
@@ -65,56 +67,23 @@ module rse_drive_queue (
   assign pop          = read_serve && read_beat == 4'd15;
 
   // --------------------------------------------------------------------------
-  //  Descriptor FIFO
+  //  Buffer pointers
   // --------------------------------------------------------------------------
-
-  // The unit index is not stored per slot. Every drive receives exactly one
-  // unit of each stripe in stripe order, so the head index is a counter.
-  logic [1:0] head_next;
-  logic [2:0] count_next;
-  logic [3:0] complete_next;
-
-  always_comb begin
-    head_next     = pop ? head + 2'd1 : head;
-    count_next    = count + {2'b00, push || reserve} - {2'b00, pop};
-    complete_next = complete;
-    if (push || reserve) begin
-      complete_next[tail] = 1'b0;
-    end
-    if (ingest_write && ingest_beat == 4'd15) begin
-      complete_next[ingest_slot] = 1'b1;
-    end
-    if (drain_write && drain_beat == 4'd15) begin
-      complete_next[parity_slot] = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      head           <= '0;
-      tail           <= '0;
-      count          <= '0;
-      complete       <= '0;
-      read_beat      <= '0;
-      parity_pending <= 1'b0;
-      slot_free      <= 1'b1;
-      head_ready     <= 1'b0;
+      head      <= '0;
+      tail      <= '0;
+      read_beat <= '0;
     end else begin
-      head       <= head_next;
-      count      <= count_next;
-      complete   <= complete_next;
-      slot_free  <= count_next != 3'd4;
-      head_ready <= count_next != 3'd0 && complete_next[head_next];
+      if (pop) begin
+        head <= head + 2'd1;
+      end
       if (push || reserve) begin
         tail <= tail + 2'd1;
       end
       if (read_serve) begin
         read_beat <= read_beat + 4'd1;
-      end
-      if (reserve) begin
-        parity_pending <= 1'b1;
-      end else if (drain_write && drain_beat == 4'd15) begin
-        parity_pending <= 1'b0;
       end
     end
   end
@@ -128,12 +97,76 @@ module rse_drive_queue (
     end
   end
 
+  // --------------------------------------------------------------------------
+  //  Descriptor FIFO
+  // --------------------------------------------------------------------------
+
+  // The requests come over long wires from the channel copies, so they are
+  // registered here and the FIFO state runs one cycle behind the buffer.
+  // Slot_free shows an allocation a cycle later, which is safe because ingest
+  // allocates a queue at most once in 16 beats. Head_ready stays high for a
+  // cycle after a pop, while egress still masks the drive as sending.
+  logic       allocated;
+  logic       reserved;
+  logic       drained;
+  logic       popped;
+  logic [3:0] complete_clear;
+  logic [3:0] complete_set;
+  logic [2:0] count;
+  logic [2:0] count_next;
+  logic [3:0] complete;
+  logic [3:0] complete_next;
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      allocated      <= 1'b0;
+      reserved       <= 1'b0;
+      drained        <= 1'b0;
+      popped         <= 1'b0;
+      complete_clear <= '0;
+      complete_set   <= '0;
+    end else begin
+      allocated      <= push || reserve;
+      reserved       <= reserve;
+      drained        <= drain_last;
+      popped         <= pop;
+      complete_clear <= (4'b0001 << tail) & {4{push || reserve}};
+      complete_set   <= ((4'b0001 << ingest_slot) & {4{ingest_last}})
+                      | ((4'b0001 << parity_slot) & {4{drain_last}});
+    end
+  end
+
+  assign count_next    = count + {2'b00, allocated} - {2'b00, popped};
+  assign complete_next = (complete & ~complete_clear) | complete_set;
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      count          <= '0;
+      complete       <= '0;
+      parity_pending <= 1'b0;
+      slot_free      <= 1'b1;
+      head_ready     <= 1'b0;
+    end else begin
+      count      <= count_next;
+      complete   <= complete_next;
+      slot_free  <= count_next != 3'd4;
+      head_ready <= count_next != 3'd0 && complete_next[head];
+      if (reserved) begin
+        parity_pending <= 1'b1;
+      end else if (drained) begin
+        parity_pending <= 1'b0;
+      end
+    end
+  end
+
+  // The unit index is not stored per slot. Every drive receives exactly one
+  // unit of each stripe in stripe order, so the head index is a counter.
   always_ff @(posedge clk) begin
     if (reset) begin
       head_unit <= '0;
     end else if (start) begin
       head_unit <= rec_base;
-    end else if (pop) begin
+    end else if (popped) begin
       head_unit <= head_unit + 32'd1;
     end
   end
@@ -231,6 +264,15 @@ module rse_drive_queue (
 
   a_no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (push || reserve) |-> count != 3'd4);
+
+  a_count_bound: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    allocated |-> count != 3'd4);
+
+  a_count_positive: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    popped |-> count != 3'd0);
+
+  a_complete_exclusive: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (complete_set & complete_clear) == '0);
 
   a_one_allocation: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(push && reserve));
