@@ -340,7 +340,11 @@ reads zero once a new snapshot has been transferred.
 
 ``apb_rst_n`` alone clears every APB register. ``REC_EN`` and ``PB_EN`` fall,
 so the core stops recording and playback as in sections 3.4 and 4.4. The core
-keeps its counters.
+keeps its counters. A ``CTRL`` write that sets an enable in the last few
+``apb_clk`` cycles before ``apb_rst_n`` falls may be seen by the core for a
+cycle or two only. The engine then starts and stops again before any transfer,
+and the counters of that function (``REC_UNITS`` and ``ING_PACKETS``, or
+``PB_UNITS``) read 0.
 
 In scan mode (``scan_mode`` at 1) both synchronized resets are held inactive.
 

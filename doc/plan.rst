@@ -421,6 +421,8 @@ The following checks apply in every run:
   ``tdest``, ``tuser`` and ``tlast`` framing, and no drive on both ports at once,
 * every ``rdq`` request and every ``pb`` beat against the model, with ``pb_tlast``
   on the sixteenth beat,
+* every ``pb`` beat after the transfer of its completion beat, because a reorder
+  bank can still hold equal data from an earlier use of the tag,
 * valid and payload held until the transfer on ``egr0``, ``egr1``, ``rdq`` and
   ``pb``,
 * handshake outputs at 0 from the third edge of a core reset until the engine is
@@ -471,10 +473,17 @@ hol           Tags t and t+4 streamed on the two ports so that one port       DR
               builds a backlog, then the head tag on that port, for each
               port. Then the next tags stream at one beat a cycle on
               ``cpl0`` while the head tag plays, from four offsets, and
-              ``pb`` must not pause.
+              ``pb`` must not pause. Then 32 rounds of 16 units, in which
+              tag r mod 16 is held as the head with none of its beats
+              (first 16 rounds) or 1 to 15 of them, while every later
+              tag completes newest first. ``pb`` must stop at the
+              missing beat, then follow the rest as they arrive 2 to 8
+              cycles apart.
 interleave    Four tags beat by beat on each completion port, then random     DR-2
               interleave. Playback must run at one beat a cycle. Prints
-              ``interleave_playback_gbps``.
+              ``interleave_playback_gbps``. Then four tags on each port
+              whose next beats all fall in one reorder bank, so that the
+              write queues of that bank fill and hold off completions.
 egress        Both egress ports paused under full-rate ingest and released:   DR-3, R1, R2
               ingest must return to one beat a cycle, and both ports must
               carry units of one group together. Then slow random

@@ -393,6 +393,25 @@ module rse_tb;
     end
   endtask
 
+  // Every tag below count has sent all the beats it was given
+  task automatic wait_sent(int unsigned count, string label);
+    int unsigned cycles;
+    bit          complete;
+
+    cycles = 0;
+    do begin
+      @(negedge core_clk);
+      complete = 1;
+      for (int tag = 0; tag < int'(count); tag++) begin
+        complete &= (reader.sent[tag] == reader.limit[tag]);
+      end
+      if (++cycles > 2000) begin
+        fail($sformatf("%s: completions of tags 0 to %0d not all taken", label, count - 1));
+        return;
+      end
+    end while (!complete);
+  endtask
+
   // ==========================================================================
   //  Register access
   // ==========================================================================
@@ -426,6 +445,15 @@ module rse_tb;
     apb_read(address, value);
     if ((value & mask) !== (want & mask)) begin
       fail($sformatf("%s reads 0x%08h, want 0x%08h (mask 0x%08h)", name, value, want, mask));
+    end
+  endtask
+
+  // Register that may hold one of two values, returned as read
+  task automatic expect_either(string name, logic [11:0] address, logic [31:0] first,
+                               logic [31:0] second, output logic [31:0] value);
+    apb_read(address, value);
+    if (value !== first && value !== second) begin
+      fail($sformatf("%s reads 0x%08h, want 0x%08h or 0x%08h", name, value, first, second));
     end
   endtask
 
@@ -1077,9 +1105,20 @@ module rse_tb;
       end
       $display("APB reset %0d: kind %0d, pin after edge R+%0d, %0d beats recorded, %0d units played",
                round, kind, delay, board.recording.beats, board.pb_beats / UNIT_BEATS);
-      expect_register("REC_UNITS after APB reset", REC_UNITS_OFFSET, units);
-      expect_register("ING_PACKETS after APB reset", ING_PACKETS_OFFSET, packets);
-      expect_register("PB_UNITS after APB reset", PB_UNITS_OFFSET, played);
+      // A start that the reset cut within a few core cycles may have begun
+      // and ended before any transfer, which clears the counters.
+      if (kind == 2 && board.recording.beats == 0) begin
+        expect_either("REC_UNITS after APB reset", REC_UNITS_OFFSET, units, 32'h0, units);
+        expect_either("ING_PACKETS after APB reset", ING_PACKETS_OFFSET, packets, 32'h0, packets);
+      end else begin
+        expect_register("REC_UNITS after APB reset", REC_UNITS_OFFSET, units);
+        expect_register("ING_PACKETS after APB reset", ING_PACKETS_OFFSET, packets);
+      end
+      if (kind == 2 && board.requests == 0) begin
+        expect_either("PB_UNITS after APB reset", PB_UNITS_OFFSET, played, 32'h0, played);
+      end else begin
+        expect_register("PB_UNITS after APB reset", PB_UNITS_OFFSET, played);
+      end
       last_units   = units;
       last_packets = packets;
       last_played  = played;
@@ -1214,8 +1253,84 @@ module rse_tb;
       reader.automatic_mode = 1;
       playback_finish(label, 24, 1);
     end
+
+    // Each tag in turn is held as the head while every later tag completes
+    held_head(play_base + 32'h200);
     $display("head-of-line latency %0d cycles at worst over %0d beats",
              board.latency_worst, board.latency_samples);
+  endtask
+
+  // Rounds of 16 units, one on each tag. In round r the tag r mod 16 gets
+  // only some of its beats, none in the first 16 rounds, and the later
+  // tags of the round complete newest first. pb must stop at the missing
+  // beat, then follow the remaining beats as they arrive spaced apart.
+  task automatic held_head(logic [31:0] base);
+    int unsigned     rounds;
+    int unsigned     head;
+    int unsigned     given;
+    int unsigned     spacing;
+    int unsigned     cycles;
+    longint unsigned due;
+    bit              complete;
+    string           label;
+
+    rounds = 32;
+    reader.automatic_mode = 0;
+    reader.pick           = PICK_FIRST;
+    reader.interleave     = 16;
+    playback_preloaded(base, rounds * 16);
+
+    for (int unsigned round = 0; round < rounds; round++) begin
+      head    = round % 16;
+      given   = (round < 16) ? 0 : random.between(1, UNIT_BEATS - 1);
+      spacing = random.between(2, 8);
+      due     = (longint'(round) * 16 + head) * UNIT_BEATS + given;
+      label   = $sformatf("held head round %0d, tag %0d with %0d beats", round, head, given);
+
+      // Every tag must hold its request of this round
+      cycles = 0;
+      do begin
+        @(negedge core_clk);
+        complete = 1;
+        for (int tag = 0; tag < 16; tag++) begin
+          complete &= reader.busy[tag] && reader.number[tag] == round * 16 + tag;
+        end
+        if (++cycles > 2000) begin
+          fail($sformatf("%s: the 16 requests of the round were not all taken", label));
+          break;
+        end
+      end while (!complete);
+
+      for (int unsigned tag = 0; tag < head; tag++) begin
+        reader.send(tag, random.below(2));
+      end
+      reader.send(head, random.below(2), 0, 1, given);
+      for (int tag = 15; tag > int'(head); tag--) begin
+        reader.send(tag, random.below(2));
+      end
+
+      // Wait for the later tags and for pb to reach the gap
+      cycles = 0;
+      do begin
+        @(negedge core_clk);
+        complete = (board.pb_beats >= due);
+        for (int tag = int'(head) + 1; tag < 16; tag++) begin
+          complete &= (reader.sent[tag] == UNIT_BEATS);
+        end
+        if (++cycles > 4000) begin
+          fail($sformatf("%s: pb stays at %0d beats, %0d expected", label, board.pb_beats, due));
+          break;
+        end
+      end while (!complete);
+      wait_core(40);
+      if (board.pb_beats != due) begin
+        fail($sformatf("%s: pb sent %0d beats with only %0d available", label, board.pb_beats, due));
+      end
+
+      reader.send(head, 0, 0, spacing, UNIT_BEATS);
+    end
+    reader.automatic_mode = 1;
+    playback_finish("held head", rounds * 16, 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1223,9 +1338,10 @@ module rse_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_interleave();
-    logic [31:0] play_base;
-    int unsigned count;
-    real         rate;
+    logic [31:0]     play_base;
+    int unsigned     count;
+    real             rate;
+    longint unsigned stalls;
 
     start_test();
     play_base = 32'h0009_0000;
@@ -1256,6 +1372,26 @@ module rse_tb;
     if (!board.pb_continuous(256, count * UNIT_BEATS - 256)) begin
       fail($sformatf("random interleave: playback at %.1f Gb/s, below one beat a cycle", rate));
     end
+
+    // Four tags on each port whose next beats all fall in one reorder bank,
+    // so that both ports fill the write queues of that bank
+    reader.automatic_mode = 0;
+    reader.pick           = PICK_ROTATE;
+    playback_preloaded(play_base + 32'h200, 32);
+    wait_outstanding(16, "one bank");
+    for (int tag = 0; tag < 8; tag++) begin
+      reader.send(tag, tag / 4, 0, 1, (4 - tag % 4) % 4);
+    end
+    wait_sent(8, "one bank");
+    stalls = reader.stalls[0] + reader.stalls[1];
+    for (int tag = 0; tag < 8; tag++) begin
+      reader.send(tag, tag / 4);
+    end
+    wait_pb(8 * UNIT_BEATS, "one bank");
+    $display("one bank: completions held off for %0d beats",
+             reader.stalls[0] + reader.stalls[1] - stalls);
+    reader.automatic_mode = 1;
+    playback_finish("one bank", 32, 1);
   endtask
 
   // --------------------------------------------------------------------------

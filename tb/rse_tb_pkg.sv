@@ -436,6 +436,15 @@ package rse_tb_pkg;
       end
       number = pb_beats / UNIT_BEATS;
       beat   = int'(pb_beats % UNIT_BEATS);
+
+      // A beat can leave only after its completion beat was taken. Stale
+      // data in a reorder bank can equal the expected beat, so the data
+      // check alone would miss an early release.
+      if (!accept_edge.exists(pb_beats) || accept_edge[pb_beats] >= edge_number) begin
+        fail($sformatf("pb beat %0d of unit %0d at edge %0d left before its completion beat was taken",
+                       beat, number, edge_number));
+      end
+
       if (number >= playback.count) begin
         fail($sformatf("pb beat %0d at edge %0d beyond the %0d units of the playback",
                        pb_beats, edge_number, playback.count));
