@@ -506,6 +506,28 @@ The figures of the workload run are compared with the specification's limits
 in the testbench itself, so a run below one beat a cycle or over six cycles of
 head-of-line latency fails.
 
+9.2 Known misses
+----------------
+
+Three mutants survive that no test at the pins can catch, as listed in the
+following table. The design is left as it is.
+
+================================== ==========================================
+Mutant                             Reason
+================================== ==========================================
+``head_tag`` bit stuck in the      The tag stays marked live after its
+clear of ``live`` (one tag)        release, but it has all 16 beats by then
+                                   and no beat for it can be accepted or
+                                   queued, so nothing changes at the pins.
+``cpl_ready`` and ``in_valid``     The branch closes and ``PB_BUSY`` falls
+term stuck at 0 in ``pb_busy``     one cycle earlier after the last beat,
+                                   which the specification leaves free.
+``fifo_count == 0`` stuck at 1 in  Every beat in a port FIFO belongs to a
+the egress idle term               unit whose header and drive bit still
+                                   hold the port busy, so the term is
+                                   redundant.
+================================== ==========================================
+
 10 Playback protocol model
 ==========================
 
