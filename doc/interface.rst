@@ -358,8 +358,10 @@ the following table.
 Resource               Outcome
 ====================== ======================================================
 Stripe buffer          one access a cycle, by priority ingest write, parity
-                       drain write, egress read; the drain starts only when
-                       its write two cycles later is free
+                       drain write, egress read; ingest and the drain never
+                       write one buffer together, because the drain starts
+                       after ingest has left its drive and ingest starts no
+                       unit on a drive whose parity is draining
 Accumulator bank       ingest read and write-back of one line always use two
                        different banks; the drain reads only a bank that
                        ingest leaves free in that cycle

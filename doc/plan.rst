@@ -132,11 +132,14 @@ t+2    write-back to bank b mod 4
 The read at edge t+2 belongs to beat b+1 or b+2, so it never meets the
 write-back in one bank. The first data unit of a stripe writes without
 reading. The drain of line k starts once ingest has moved off drive p(k), or
-once ingest has finished after a stop, when there is no next unit to move to,
-reads only a bank that the ingest read and write-back leave free, and issues
-a read only when the stripe-buffer write two edges later is free. At full
-ingest rate the two free banks rotate with the ingest, so a drain that has
-found its phase reads one beat in every cycle.
+once ingest has finished after a stop, when there is no next unit to move to.
+It reads only a bank that the ingest read and write-back leave free. Ingest
+starts no unit on a drive whose parity is draining, so the ingest and drain
+writes never meet in one stripe buffer, and the drain's first write reaches
+the buffer at least six cycles after the last ingest write to it. The drain
+data reaches the queues through a copy in each channel, as the ingest data
+does. At full ingest rate the two free banks rotate with the ingest, so a
+drain that has found its phase reads one beat in every cycle.
 
 4.3 Drive queues and egress
 ---------------------------

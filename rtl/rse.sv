@@ -248,10 +248,10 @@ module rse #(
   logic                              ingest_stripe_release;
   logic                              ingest_done;
 
-  logic                              drain_valid;
-  logic [NUM_DRIVES-1:0]             drain_drive;
-  logic [3:0]                        drain_beat;
-  logic [255:0]                      drain_data;
+  logic [1:0]                        drain_channel_valid;
+  logic [NUM_DRIVES-1:0]             drain_channel_select;
+  logic [1:0][3:0]                   drain_channel_beat;
+  logic [1:0][255:0]                 drain_channel_data;
   logic [NUM_DRIVES-1:0]             drain_busy;
   logic [NUM_DRIVES-1:0]             drain_mask;
   logic                              drain_line_free;
@@ -305,30 +305,30 @@ module rse #(
   rse_parity #(
     .NUM_DRIVES (NUM_DRIVES)
   ) u_parity (
-    .clk            (rec_clk),
-    .reset          (core_reset),
-    .start          (rec_start),
-    .take           (ingest_take),
-    .take_pending   (ingest_take_pending),
-    .take_beat      (ingest_take_beat),
-    .take_line      (ingest_take_line),
-    .take_first     (ingest_take_first),
-    .write_valid    (ingest_write_valid),
-    .write_beat     (ingest_write_beat),
-    .write_line     (ingest_write_line),
-    .write_first    (ingest_write_first),
-    .channel_data   (ingest_channel_data),
-    .stripe_close   (ingest_stripe_close),
-    .stripe_release (ingest_stripe_release),
-    .ingest_done    (ingest_done),
-    .drain_valid    (drain_valid),
-    .drain_drive    (drain_drive),
-    .drain_beat     (drain_beat),
-    .drain_data     (drain_data),
-    .drain_busy     (drain_busy),
-    .drain_mask     (drain_mask),
-    .line_free      (drain_line_free),
-    .parity_idle    (parity_idle)
+    .clk                  (rec_clk),
+    .reset                (core_reset),
+    .start                (rec_start),
+    .take                 (ingest_take),
+    .take_pending         (ingest_take_pending),
+    .take_beat            (ingest_take_beat),
+    .take_line            (ingest_take_line),
+    .take_first           (ingest_take_first),
+    .write_valid          (ingest_write_valid),
+    .write_beat           (ingest_write_beat),
+    .write_line           (ingest_write_line),
+    .write_first          (ingest_write_first),
+    .channel_data         (ingest_channel_data),
+    .stripe_close         (ingest_stripe_close),
+    .stripe_release       (ingest_stripe_release),
+    .ingest_done          (ingest_done),
+    .channel_drain_valid  (drain_channel_valid),
+    .channel_drain_select (drain_channel_select),
+    .channel_drain_beat   (drain_channel_beat),
+    .channel_drain_data   (drain_channel_data),
+    .drain_busy           (drain_busy),
+    .drain_mask           (drain_mask),
+    .line_free            (drain_line_free),
+    .parity_idle          (parity_idle)
   );
 
   for (genvar drive = 0; drive < NUM_DRIVES; drive++) begin : g_queue
@@ -345,10 +345,10 @@ module rse #(
       .parity_select  (ingest_channel_parity_select[drive]),
       .ingest_beat    (ingest_channel_beat[CHANNEL]),
       .ingest_data    (ingest_channel_data[CHANNEL]),
-      .drain_valid    (drain_valid),
-      .drain_select   (drain_drive[drive]),
-      .drain_beat     (drain_beat),
-      .drain_data     (drain_data),
+      .drain_valid    (drain_channel_valid[CHANNEL]),
+      .drain_select   (drain_channel_select[drive]),
+      .drain_beat     (drain_channel_beat[CHANNEL]),
+      .drain_data     (drain_channel_data[CHANNEL]),
       .read_request   ({queue_read_request1[drive], queue_read_request0[drive]}),
       .read_drop      ({queue_read_drop1[drive], queue_read_drop0[drive]}),
       .read_valid     ({queue_read_valid1[drive], queue_read_valid0[drive]}),

@@ -551,7 +551,16 @@ module rse_egress #(
 
   end
 
-  assign egress_idle = port_idle[0] && port_idle[1];
+  // Registered because the idle terms of both ports cross the die to reach
+  // rec_busy. The lag only holds rec_busy a cycle longer, since a port
+  // leaves idle only for a queue that is not idle itself.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egress_idle <= 1'b1;
+    end else begin
+      egress_idle <= port_idle[0] && port_idle[1];
+    end
+  end
 
   // --------------------------------------------------------------------------
   //  Assertions

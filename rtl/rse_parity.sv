@@ -24,11 +24,11 @@ module rse_parity #(
   input  logic                  stripe_release,
   input  logic                  ingest_done,
 
-  // drain to the queues
-  output logic                  drain_valid,
-  output logic [NUM_DRIVES-1:0] drain_drive,
-  output logic [3:0]            drain_beat,
-  output logic [255:0]          drain_data,
+  // channel copies of the drain write
+  output logic [1:0]            channel_drain_valid,
+  output logic [NUM_DRIVES-1:0] channel_drain_select,
+  output logic [1:0][3:0]       channel_drain_beat,
+  output logic [1:0][255:0]     channel_drain_data,
 
   // status
   output logic [NUM_DRIVES-1:0] drain_busy,
@@ -36,6 +36,8 @@ module rse_parity #(
   output logic                  line_free,
   output logic                  parity_idle
 );
+
+  localparam int CHANNEL_SIZE = (NUM_DRIVES + 1) / 2;
 
   // --------------------------------------------------------------------------
   //  Write-back stage
@@ -78,6 +80,12 @@ module rse_parity #(
   logic       drain_issue;
   logic       drain_end;
 
+  logic                  drain_valid;
+  logic                  drain_sent;
+  logic [NUM_DRIVES-1:0] drain_drive;
+  logic [3:0]            drain_beat;
+  logic [255:0]          drain_data;
+
   logic       fetch_valid;
   logic [1:0] fetch_bank;
   logic [3:0] fetch_beat;
@@ -104,7 +112,8 @@ module rse_parity #(
                   && !fetch_valid
                   && !capture_valid
                   && !hold_valid
-                  && !drain_valid;
+                  && !drain_valid
+                  && !drain_sent;
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -115,6 +124,7 @@ module rse_parity #(
       drain_next     <= '0;
       drain_line     <= '0;
       drain_drive    <= {1'b1, {(NUM_DRIVES-1){1'b0}}};
+      drain_busy     <= '0;
       line_free      <= 1'b0;
     end else begin
       line_free <= drain_end;
@@ -129,8 +139,10 @@ module rse_parity #(
       if (!drain_active && drain_pending) begin
         drain_active <= 1'b1;
         drain_next   <= '0;
+        drain_busy   <= drain_drive;
       end else if (drain_end) begin
         drain_active  <= 1'b0;
+        drain_busy    <= '0;
         drained_count <= drained_count + 5'd1;
         drain_line    <= drain_line + 4'd1;
         drain_drive   <= {drain_drive[0], drain_drive[NUM_DRIVES-1:1]};
@@ -140,7 +152,8 @@ module rse_parity #(
     end
   end
 
-  assign drain_busy  = drain_drive & {NUM_DRIVES{drain_active}};
+  // Drain_busy has its own register, equal to drain_drive while a drain is
+  // active, to keep the wide fanout of drain_active off ingest's start path.
   assign drain_mask  = drain_drive & {NUM_DRIVES{drain_active || drain_pending}};
   assign parity_idle = !drain_active && !back_valid && closed_count == drained_count;
 
@@ -154,11 +167,13 @@ module rse_parity #(
       capture_valid <= 1'b0;
       hold_valid    <= 1'b0;
       drain_valid   <= 1'b0;
+      drain_sent    <= 1'b0;
     end else begin
       fetch_valid   <= drain_issue;
       capture_valid <= fetch_valid;
       hold_valid    <= capture_valid;
       drain_valid   <= hold_valid;
+      drain_sent    <= drain_valid;
     end
   end
 
@@ -252,6 +267,56 @@ module rse_parity #(
       drain_data <= bank_wdata[hold_bank];
     end
   end
+
+  // --------------------------------------------------------------------------
+  //  Channel copies
+  // --------------------------------------------------------------------------
+
+  // One copy of the drain output register sits in each channel and writes
+  // the queues beside it one edge later. Drain_sent is a local twin of the
+  // copy valids, so a line ends only after its last beat has left the copies.
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel
+
+    localparam int FIRST = channel * CHANNEL_SIZE;
+    localparam int SIZE  = (channel == 0) ? CHANNEL_SIZE : NUM_DRIVES - CHANNEL_SIZE;
+
+    logic            drain_copy_valid;
+    logic [SIZE-1:0] drain_copy_select;
+    logic [3:0]      drain_copy_beat;
+    logic [255:0]    drain_copy_data;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        drain_copy_valid <= 1'b0;
+      end else begin
+        drain_copy_valid <= drain_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drain_valid) begin
+        drain_copy_select <= drain_drive[FIRST +: SIZE];
+        drain_copy_beat   <= drain_beat;
+        drain_copy_data   <= drain_data;
+      end
+    end
+
+    assign channel_drain_valid[channel]        = drain_copy_valid;
+    assign channel_drain_select[FIRST +: SIZE] = drain_copy_select;
+    assign channel_drain_beat[channel]         = drain_copy_beat;
+    assign channel_drain_data[channel]         = drain_copy_data;
+
+    a_copy_in_step: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      drain_copy_valid == drain_sent);
+
+  end
+
+  // --------------------------------------------------------------------------
+  //  Assertions
+  // --------------------------------------------------------------------------
+
+  a_busy_drive: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    drain_busy == (drain_drive & {NUM_DRIVES{drain_active}}));
 
   a_drain_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (drain_valid && hold_valid) |-> hold_beat == drain_beat + 4'd1);
