@@ -33,6 +33,8 @@ r5      16         r4, ingest write region        -118.9    -3,901    +20.5     
 c1      16         channel copies and groups      -22.1     -40.3     +16.7     -95.2    15,877     68.1%   55,671
 c2      16         c1, south band 32.2 um         -62.1     -520.8    +20.7     n/a      3,394      68.0%   55,544
 c3      16         c2 with the enable mask        -4.1      -11.6     +20.7     n/a      3,851      67.9%   55,479
+c4      16         queue, arbiter, drain copies   +5.7      0         +16.5     -203.2   11,219     68.0%   55,831
+e1      16         c4, drain copies in channels   -44.1     -44.1     +16.0     n/a      4,909      67.9%   55,794
 ======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
 
 Runs full to r5 were made on commits between b47d440 and 125ec14, c1 and c2
@@ -40,7 +42,13 @@ on commit fbe8441, and c3 on commit 7300373 from a clean clone, as CI runs
 it, with the flow settings each row names. Runs c2 and c3 differ only by the
 enable mask in the register block, so the 58 ps between them is placement
 noise, which the worst paths of both runs confirm: in c3 no path is worse
-than -4.1 ps. Run c3 is the committed configuration.
+than -4.1 ps. Runs c4 and e1 were made on commit 6d51a07, c4 from a clean clone as CI
+runs it. Run c4 is the committed configuration. Run e1 held the new drain
+copies in their channels as well: overflow fell to 4,909 tracks, but one
+path from the ingest beat counter to an accumulator bank enable missed by
+44.1 ps, so the setting was not kept. Overflow moves between 3,400 and 11,200
+tracks with small RTL changes, so the floorplan is not yet robust against
+congestion in the channels.
 
 2 Records
 =========

@@ -16,7 +16,8 @@ testbench run in both simulators, the mutant check runs in CI, and the design
 is placed at full size on the planned floorplan and judged at global route.
 Clock tree, detailed routing, GDS and the full sign-off run have not been
 made yet. Every figure below comes from the run named in its row, on commit
-7300373 unless the row says otherwise.
+6d51a07 (run c4, a clean clone run as CI runs it) unless the row says
+otherwise.
 
 | Item | State |
 |---|---|
@@ -24,7 +25,7 @@ made yet. Every figure below comes from the run named in its row, on commit
 | RTL, all units at full size | closed, not frozen |
 | Testbench, 12 runs, Verilator and four-state | closed; known weak spots in `signoff/pending` |
 | Synthesis and placement at full size | closed |
-| Global route | open: 3,851 tracks of overflow |
+| Global route | open: 11,219 tracks of overflow, mostly in the channels |
 | Scan chains | stitched by location; shift simulation not written |
 | Clock tree, routing, GDS, full sign-off | open |
 | Own measurements (clock insertion, idle power, IR drop, clock slew) | open |
@@ -38,18 +39,20 @@ and 22 ps of uncertainty, with ideal clocks, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.35 GHz (740.7 ps) | placed WNS -4.1 ps, TNS -11.6 ps | c3 |
-| Hold | 0 ps or more | placed +20.7 ps | c3 |
+| Core clock | 1.35 GHz (740.7 ps) | placed WNS +5.7 ps, TNS 0 | c4 |
+| Hold | 0 ps or more | placed +16.5 ps | c4 |
 | Record throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
 | Playback throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
 | Head-of-line latency | 6 cycles | 5 cycles | bench `workload`, `hol` |
-| Size | about 80,000 cells, 24 SRAMs | 76,582 cells, 31,656 registers, 24 SRAMs | c3 synthesis |
-| Utilization at floorplan | 63% | 63.0% (68% placed) | c3 |
-| Outline | 1.4:1, north-south longer | 241.6 x 338.3 um core | c3 |
-| SLVT share | 35% of instances | 6.2% of synthesized cells | c3 synthesis |
-| Signal layers | M1 to M7 | M2 to M7 set in the flow | c3 |
-| Global-route overflow | 0 | 3,851 tracks | c3 |
-| Equivalence, placed netlist to RTL | proved | proved | c3 |
+| Bench coverage | 90% of lines and branches | 100% and 100% (not yet in CI) | bench, commit 35f4f8d |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | bench, commit 35f4f8d |
+| Size | about 80,000 cells, 24 SRAMs | 78,430 cells, 32,428 registers, 24 SRAMs | c4 synthesis |
+| Utilization at floorplan | 63% | 63.0% (68.0% placed) | c4 |
+| Outline | 1.4:1, north-south longer | 241.6 x 338.3 um core | c4 |
+| SLVT share | 35% of instances | 5.0% of synthesized cells | c4 synthesis |
+| Signal layers | M1 to M7 | M2 to M7 set in the flow | c4 |
+| Global-route overflow | 0 | 11,219 tracks | c4 |
+| Equivalence, placed netlist to RTL | proved | proved | c4 |
 | Clock insertion | 380 ps | not measured | |
 | Idle power | 15% of full load | not measured | |
 | Static IR drop | 3% per rail | not measured | |
