@@ -26,6 +26,13 @@ endef
 #  Layout
 # ----------------------------------------------------------------------------
 
+# Clock tree options of the layout tool. The skew bound is needed, since the
+# tree builder otherwise spends skew on timing, and the tree must be of
+# buffers alone, because an SRAM tapped behind an inverter would be clocked
+# on the other edge.
+CLOCK_TREE_ARGS = -max_skew $(CLOCK_MAX_SKEW) -no_inverters
+export CLOCK_TREE_ARGS
+
 # $(call run_layout,SCRIPT,LOG,ENVIRONMENT)
 define run_layout
 env $(3) $(LAYOUT_TOOL) -no_init -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
