@@ -8,7 +8,7 @@ THREADS ?= 8
 B       := $(BUILD)
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place groute check-floorplan clean FORCE
+.PHONY: synth floorplan place groute cts route gds check-clock check-floorplan clean FORCE
 
 include tools/tools.mk
 
@@ -30,6 +30,19 @@ ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 
 # The SRAM's view comes last, since the first library sets the units.
 LIB_FILES := $(foreach vt,$(VTS),$(call ss_libs,$(vt))) $(LIB_DIR)/fakeram7_64x256.lib
+ff_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib
+
+# The SRAM has a typical view only, which serves both corners.
+FAST_LIB_FILES := $(foreach vt,$(VTS),$(call ff_libs,$(vt))) $(LIB_DIR)/fakeram7_64x256.lib
+GDS_FILES      := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+export FAST_LIB_FILES
+
 LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
              $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
              $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -85,6 +98,23 @@ SETUP_MARGIN      := 10
 # global route
 GROUTE_ADJUSTMENT := 0.25
 GROUTE_SKIP_FANOUT := 1000
+
+# clock tree
+CLOCK_MAX_SKEW        ?= 40
+CLOCK_INSERTION_LIMIT := 380
+SRAM_CLOCK_LEAD       ?= 40
+HOLD_MARGIN           ?= 10
+
+# routing and finish; the fakeram view has no layout, only its LEF abstract
+GROUTE_OVERFLOW_LIMIT ?= 0
+FILL_CELLS            := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+GDS_ALLOW_EMPTY       := fakeram7_.*
+
+export CLOCK_MAX_SKEW CLOCK_INSERTION_LIMIT SRAM_CLOCK_LEAD HOLD_MARGIN
+export GROUTE_OVERFLOW_LIMIT FILL_CELLS
+
+CLOCK_SETTINGS := $(CLOCK_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN)
+ROUTE_SETTINGS := $(GROUTE_SETTINGS) $(GROUTE_OVERFLOW_LIMIT) $(HOLD_MARGIN)
 
 export LEAF_CLOCK_GATING CLOCK_GATE_CELL
 export CORE_UTILIZATION CORE_ASPECT WEST_STRIP CHANNEL_WIDTH EAST_STRIP BACK_GAP NORTH_BAND_SHARE ARRAY_ROW_GAP MACRO_HALO
@@ -157,6 +187,37 @@ $(eval $(call layout_stage,repair,$(B)/layout/scan_stitch.odb,$(PLACE_SETTINGS))
 $(eval $(call layout_stage,detail_place,$(B)/layout/repair.odb,$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,global_route,$(B)/layout/detail_place.odb,$(GROUTE_SETTINGS)))
 
+# $(call corner_stage,STAGE,INPUT,SETTINGS)
+# As layout_stage, for the stages that time the slow and fast corners.
+define corner_stage
+$(B)/stamps/$(1): $(2) FORCE | $(DIRS)
+	$$(call stamp,$(2) flow/$(1).tcl flow/corners.tcl flow/setup.tcl $(SDC_FUNC) tools/tools.mk,$$(COMMON_SETTINGS) $$(FAST_LIB_FILES) $(3))
+
+$(B)/layout/$(1).odb: $(B)/stamps/$(1)
+	$$(call run_layout,flow/$(1).tcl,$(B)/logs/$(1).log,IN_DB=$(2) \
+	  NETLIST=$(NETLIST) OUT_DB=$$@ OUT_DEF=$(B)/layout/$(1).def REPORT_DIR=$(B)/reports)
+endef
+
+$(eval $(call corner_stage,clock_tree,$(B)/layout/detail_place.odb,$(CLOCK_SETTINGS)))
+$(eval $(call corner_stage,global_route_final,$(B)/layout/clock_tree.odb,$(ROUTE_SETTINGS)))
+$(eval $(call corner_stage,detail_route,$(B)/layout/global_route_final.odb,$(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,fill,$(B)/layout/detail_route.odb,$(FILL_CELLS)))
+$(eval $(call layout_stage,final,$(B)/layout/fill.odb,$(FILL_CELLS)))
+
+GDS := $(B)/layout/$(DESIGN).gds
+
+$(B)/stamps/gds: $(B)/layout/final.odb FORCE | $(DIRS)
+	$(call stamp,$(B)/layout/final.def flow/gds_merge.py $(GDS_FILES) $(LEF_FILES),$(GDS_ALLOW_EMPTY))
+
+$(GDS): $(B)/stamps/gds
+	klayout -zz -rd def_file=$(B)/layout/final.def -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd lef_files="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r flow/gds_merge.py > $(B)/logs/gds_merge.log 2>&1 || { tail -20 $(B)/logs/gds_merge.log; exit 1; }
+
+cts:    $(B)/layout/clock_tree.odb
+route:  $(B)/layout/detail_route.odb
+gds:    $(GDS)
+
 floorplan: $(B)/layout/power_grid.odb $(B)/images/floorplan.png
 place:     $(B)/layout/detail_place.odb $(B)/images/global_place.png $(B)/images/detail_place.png
 groute:    $(B)/layout/global_route.odb $(B)/images/detail_place.png $(B)/images/congestion.png
@@ -189,6 +250,14 @@ $(B)/images/congestion.png: $(B)/stamps/image_congestion
 
 $(B)/images/%.png: $(B)/stamps/image_%
 	DEF=$(call picture_def,$*) IMAGE=$@ $(PICTURE) flow/image.tcl > $(B)/logs/image_$*.log 2>&1
+
+# Insertion at every sink, one corner a session. Only the slow corner is held
+# to the limit; the fast one is reported beside it.
+check-clock: $(B)/layout/clock_tree.odb
+	$(call run_layout,scripts/clock_report.tcl,$(B)/logs/clock_report_slow.log,IN_DB=$< \
+	  CLOCK_CORNER=slow REPORT_DIR=$(B)/reports)
+	$(call run_layout,scripts/clock_report.tcl,$(B)/logs/clock_report_fast.log,IN_DB=$< \
+	  CLOCK_CORNER=fast REPORT_DIR=$(B)/reports)
 
 check-floorplan: $(B)/layout/floorplan.odb $(B)/layout/detail_place.odb
 	FLOORPLAN_DEF=$(B)/layout/floorplan.def PLACED_DEF=$(B)/layout/detail_place.def \

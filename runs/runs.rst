@@ -35,6 +35,7 @@ c2      16         c1, south band 32.2 um         -62.1     -520.8    +20.7     
 c3      16         c2 with the enable mask        -4.1      -11.6     +20.7     n/a      3,851      67.9%   55,479
 c4      16         queue, arbiter, drain copies   +5.7      0         +16.5     -203.2   11,219     68.0%   55,831
 e1      16         c4, drain copies in channels   -44.1     -44.1     +16.0     n/a      4,909      67.9%   55,794
+t4      16         c3 with a clock tree, GR       -23.7     -34.3     +9.8      -23.7    9,700      n/a     n/a
 ======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
 
 Runs full to r5 were made on commits between b47d440 and 125ec14, c1 and c2
@@ -55,4 +56,7 @@ congestion in the channels.
 
 The runs that set the flow are recorded on their own pages: channel regions
 (runs r1 to r3), the south band (run r4), the ingest write region (run r5)
-and the south band with the channel copies (runs c1 and c2).
+the south band with the channel copies (runs c1 and c2), the paths closed in
+the RTL (runs c2 to c4), and the first clock tree with the final global route
+(run t4, whose slack is after the tree with propagated clocks, at global
+route, and whose hold is at FF).

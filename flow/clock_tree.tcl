@@ -1,0 +1,408 @@
+# ============================================================================
+#  clock_tree.tcl                  Clock tree, SRAM taps and timing repair
+# ============================================================================
+
+source [file dirname [info script]]/corners.tcl
+
+set sram_master   fakeram7_64x256
+set root_buffer   BUFx16f_ASAP7_75t_SL
+set tree_buffers  {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_cell_regexp {^(BUF|INV|HB)}
+
+proc is_tree_cell {inst} {
+    regexp $::tree_cell_regexp [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+#  Branch gates at the clock entry
+# ----------------------------------------------------------------------------
+
+# The three branch gates are the clock gates on the port net. Placement left
+# them in the north-west, so they are moved next to the port, one row apart,
+# before the tree is built from them.
+set clock_port [$block findBTerm core_clk]
+set port_net   [$clock_port getNet]
+set branch_gates {}
+foreach iterm [loads $port_net] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend branch_gates $inst
+    }
+}
+if {[llength $branch_gates] != 3} {
+    error "clock_tree: expected three branch gates on core_clk, found [llength $branch_gates]"
+}
+
+set core       [$block getCoreArea]
+set port_box   [$clock_port getBBox]
+set port_y     [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gate_x     [expr {[$core xMin] + round(1.0 * $dbu)}]
+set offset     -1
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $branch_gates] {
+    $gate setLocation $gate_x [expr {$port_y + $offset * $row_height}]
+    $gate setPlacementStatus PLACED
+    incr offset
+}
+
+# ----------------------------------------------------------------------------
+#  Gate sizes
+# ----------------------------------------------------------------------------
+
+# The branch gates drive the whole tree. All three get the same stronger
+# cell, so that the branches still see one cell.
+set branch_gate [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach gate $branch_gates {
+    $gate swapMaster $branch_gate
+}
+
+# Synthesis gives every leaf gate the smallest size. A gate in front of a
+# wide register (256 write-data bits, say) then drives the latest net of the
+# tree, so gates with a wide fanout get a stronger cell of the same pins.
+set wide_fanout     8
+set wide_leaf_gate  [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx1_* [[$inst getMaster] getName]] || $inst in $branch_gates} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [llength [loads $gated]] > $wide_fanout} {
+        $inst swapMaster $wide_leaf_gate
+        incr upsized
+    }
+}
+puts "clock_tree: $upsized leaf gates with over $wide_fanout loads upsized"
+detailed_placement
+foreach gate $branch_gates {
+    lassign [$gate getLocation] x y
+    puts [format "clock_tree: branch gate %s at %.2f %.2f um" [$gate getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+#  SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own and clock
+# them well before the registers. Their pins are taken off now and tapped
+# onto the register tree of their branch once it is built.
+set sram_branch {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    dict set sram_branch $inst [$clock_pin getNet]
+    $clock_pin disconnect
+}
+puts "clock_tree: [dict size $sram_branch] SRAM clock pins held back"
+
+# ----------------------------------------------------------------------------
+#  Tree
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, against 19 on M5, where
+# the trunk runs.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The tree is built without its own rule, which repair can trip over; the
+# double rule is given to the upper levels below. The skew bound and other
+# options of the tool's own come from CLOCK_TREE_ARGS.
+clock_tree_synthesis \
+    -root_buf   $root_buffer \
+    -buf_list   $tree_buffers \
+    -apply_ndr  none \
+    {*}$::env(CLOCK_TREE_ARGS)
+
+# ----------------------------------------------------------------------------
+#  Branch gates on the port
+# ----------------------------------------------------------------------------
+
+# The tree builder drives the port net through two buffers, because the
+# reset synchronizer also hangs on it. The branch gates sit next to the port,
+# so they go back onto the port net under one root buffer, which takes about
+# 20 ps off every branch sink. Buffers left without loads are removed.
+proc remove_unloaded {net} {
+    while {$net ne "NULL" && ![llength [loads $net]] && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_tree_cell $driver]} {
+            return
+        }
+        set input_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
+set bypassed {}
+foreach gate $branch_gates {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net ne $port_net} {
+        $clock_pin disconnect
+        $clock_pin connect $port_net
+        lappend bypassed $net
+    }
+}
+foreach net [lsort -unique $bypassed] {
+    remove_unloaded $net
+}
+
+# The port's driver alone is too weak for the three gates, so one root
+# buffer beside the port drives them and the synchronizer's buffer.
+insert_buffer -buffer_cell $root_buffer -net core_clk -buffer_name clock_root \
+    -location [list [expr {double($gate_x) / $dbu}] [expr {double($port_y) / $dbu}]]
+detailed_placement
+puts "clock_tree: branch gates on core_clk, [llength [loads $port_net]] loads on the port net"
+
+# ----------------------------------------------------------------------------
+#  SRAM taps
+# ----------------------------------------------------------------------------
+
+# Tree buffers below each branch gate, by depth, and whether they drive
+# other tree buffers.
+proc branch_buffers {net} {
+    set found {}
+    set level 1
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [loads $current] {
+                set inst [$iterm getInst]
+                if {![is_tree_cell $inst]} {
+                    continue
+                }
+                # A tap behind an inverter would clock its SRAM on the other edge.
+                if {[string match INV* [[$inst getMaster] getName]]} {
+                    error "clock_tree: inverter [$inst getName] in the tree, SRAM taps need buffers only"
+                }
+                set out [output_net $inst]
+                if {$out eq "NULL"} {
+                    continue
+                }
+                set inner 0
+                foreach load [loads $out] {
+                    if {[is_tree_cell [$load getInst]]} {
+                        set inner 1
+                    }
+                }
+                lappend found [list $inst $out $level $inner]
+                lappend next $out
+            }
+        }
+        set nets $next
+        incr level
+    }
+    return $found
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc late_arrival {pin} {
+    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall] - $::fall_time)}
+}
+
+# Each SRAM joins the output of a tree buffer that drives other buffers and
+# is clocked about SRAM_CLOCK_LEAD ahead of the mean register, nearest first.
+# The lead keeps hold margin at the SRAM inputs and adds setup margin to the
+# read paths. A tap high in the tree would clock the SRAM far too early.
+estimate_parasitics -placement
+set fall_time [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+set sum 0.0
+set registers [all_registers -rise_clock core_clk -clock_pins]
+foreach pin $registers {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set register_mean [expr {$sum / [llength $registers]}]
+set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "clock_tree: mean register arrival %.1f ps, SRAM tap aim %.1f ps" $register_mean $target]
+
+# A micron of wire to the tap is priced at 1.5 ps against the aim. At 0.2 a
+# tap 48 um away reached its SRAM 62 ps late at the fast corner, after the
+# registers at its inputs, and those inputs missed hold by 50 ps.
+set wire_price 1.5
+set record [open $::env(REPORT_DIR)/clock_tree_taps.rpt w]
+puts $record [format "%-48s %-28s %5s %9s %9s" sram buffer level arrival "wire um"]
+set branch_trees {}
+dict for {sram net} $sram_branch {
+    if {![dict exists $branch_trees $net]} {
+        set inner {}
+        foreach candidate [lsearch -all -inline -index 3 [branch_buffers $net] 1] {
+            lassign $candidate inst out
+            set driver [get_pins -of_objects [get_nets [$out getName]] -filter "direction==output"]
+            lappend candidate [late_arrival $driver]
+            lappend inner $candidate
+        }
+        dict set branch_trees $net $inner
+    }
+    set clock_pin [$sram findITerm clk]
+    lassign [pin_center $clock_pin] pin_x pin_y
+    set best ""
+    foreach candidate [dict get $branch_trees $net] {
+        lassign $candidate inst out level inner arrival
+        lassign [$inst getLocation] x y
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set cost [expr {abs($arrival - $target) + $wire_price * $distance}]
+        if {$best eq "" || $cost < [lindex $best end]} {
+            set best [list $inst $out $level $arrival $distance $cost]
+        }
+    }
+    if {$best eq ""} {
+        puts "clock_tree: no inner buffer on [$net getName], [$sram getName] is tapped at its gate"
+        $clock_pin connect $net
+        puts $record [format "%-48s %-28s %5d %9s %9s" [$sram getName] gate 0 - -]
+        continue
+    }
+    lassign $best inst out level arrival distance
+    $clock_pin connect $out
+    puts $record [format "%-48s %-28s %5d %9.1f %9.1f" [$sram getName] [$inst getName] $level $arrival $distance]
+}
+close $record
+
+# ----------------------------------------------------------------------------
+#  Non-default rule
+# ----------------------------------------------------------------------------
+
+# Double width and spacing on the trunk and branch nets, which carry no
+# register or leaf gate. Leaf nets keep the default rule, so that the
+# crowded channels do not lose tracks to them.
+create_ndr -name clock_double -width *2 -spacing *2
+
+proc is_sink {inst} {
+    set master [[$inst getMaster] getName]
+    expr {![is_tree_cell $inst] && $master ne $::sram_master && ![string match ICG* $master]}
+}
+
+set ruled 0
+set nets [list $port_net]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set leaf 0
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[is_sink $inst] || ([string match ICG* [[$inst getMaster] getName]] && $inst ni $branch_gates)} {
+                set leaf 1
+            } elseif {[is_tree_cell $inst] || $inst in $branch_gates} {
+                set out [output_net $inst]
+                if {$out ne "NULL"} {
+                    lappend next $out
+                }
+            }
+        }
+        if {!$leaf} {
+            assign_ndr -ndr clock_double -net [$net getName]
+            incr ruled
+        }
+    }
+    set nets $next
+}
+puts "clock_tree: clock_double on $ruled nets"
+
+# ----------------------------------------------------------------------------
+#  Tree cells fixed
+# ----------------------------------------------------------------------------
+
+# Legalizing around the hold buffers moved tree cells and gates far enough
+# to put 50 ps on the latest sink, so every cell of both trees is held in
+# place from here on.
+set fixed 0
+foreach port {core_clk apb_clk} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [loads $net] {
+                set inst [$iterm getInst]
+                if {[is_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+                    $inst setPlacementStatus FIRM
+                    incr fixed
+                    set out [output_net $inst]
+                    if {$out ne "NULL"} {
+                        lappend next $out
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+}
+puts "clock_tree: $fixed tree cells and gates fixed"
+
+# ----------------------------------------------------------------------------
+#  Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# The SDC sets propagated clocks and moves the port budgets to the mean
+# arrival of the tree once this flag is set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+estimate_parasitics -placement
+
+set stage [file rootname [file tail $::env(OUT_DB)]]
+set corner_report $::env(REPORT_DIR)/${stage}_corners.rpt
+file delete $corner_report
+corner_summary $corner_report "after the tree"
+report_clock_latency -clock core_clk -digits 1
+report_clock_skew -clock core_clk -digits 1
+
+# ----------------------------------------------------------------------------
+#  Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design
+# Without -skip_last_gasp the repair reshapes the tree for near misses, which
+# put 60 ps on the latest sink in a trial.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+corner_summary $corner_report "after repair"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+corner_summary $corner_report "after legalization"
+
+report_clock_latency -clock core_clk -digits 1
+report_clock_skew -clock core_clk -digits 1
+report_cts -out_file $::env(REPORT_DIR)/${stage}_cts.rpt
+
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+write_verilog [file rootname $::env(OUT_DEF)].v
+
+source [file dirname [info script]]/reports.tcl
