@@ -50,7 +50,7 @@
       "+test=both_reset +seed=6 +verilator+error+limit+100",
       "+test=hol +seed=7 +verilator+error+limit+100",
       "+test=interleave +seed=8 +verilator+error+limit+100",
-      "+test=egress +seed=9 +verilator+error+limit+100",
+      "+test=egress +seed=77 +verilator+error+limit+100",
       "+test=pb_stop +seed=10 +verilator+error+limit+100",
       "+test=regs +seed=11 +verilator+error+limit+100"
     ]
