@@ -23,11 +23,11 @@ otherwise.
 |---|---|
 | Specification, interface, review record, protocol models | closed |
 | RTL, all units at full size | closed, not frozen |
-| Testbench, 12 runs, Verilator and four-state | closed; known weak spots in `signoff/pending` |
+| Testbench, 12 runs, Verilator and four-state | closed; known misses in the plan and `signoff/pending` |
 | Synthesis and placement at full size | closed |
 | Global route | open: 11,219 tracks of overflow, mostly in the channels |
 | Scan chains | stitched by location; shift simulation not written |
-| Clock tree, routing, GDS, full sign-off | open |
+| Clock tree, routing, GDS, full sign-off | open: stages written, a first tree reached 426 ps of insertion (runs/) |
 | Own measurements (clock insertion, idle power, IR drop, clock slew) | open |
 | Change order revision | not started |
 
@@ -44,8 +44,8 @@ and 22 ps of uncertainty, with ideal clocks, so they are estimates.
 | Record throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
 | Playback throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
 | Head-of-line latency | 6 cycles | 5 cycles | bench `workload`, `hol` |
-| Bench coverage | 90% of lines and branches | 100% and 100% (not yet in CI) | bench, commit 35f4f8d |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | bench, commit 35f4f8d |
+| Bench coverage | 90% of lines and branches | 100% and 100% (not yet in CI) | bench, commit b656f1e |
+| Mutants | 26 of 30 and 14 of 20 caught | both bars met; 5 known misses listed in the plan | bench, commit b656f1e |
 | Size | about 80,000 cells, 24 SRAMs | 78,430 cells, 32,428 registers, 24 SRAMs | c4 synthesis |
 | Utilization at floorplan | 63% | 63.0% (68.0% placed) | c4 |
 | Outline | 1.4:1, north-south longer | 241.6 x 338.3 um core | c4 |
