@@ -27,7 +27,7 @@ otherwise.
 | Synthesis and placement at full size | closed |
 | Global route | open: 11,219 tracks of overflow, mostly in the channels |
 | Scan chains | stitched by location; shift simulation not written |
-| Clock tree, routing, GDS, full sign-off | open: stages written, a first tree reached 426 ps of insertion (runs/) |
+| Clock tree, routing, GDS, full sign-off | open: stages written, the first tree misses the insertion limit (runs/) |
 | Own measurements (clock insertion, idle power, IR drop, clock slew) | open |
 | Change order revision | not started |
 
@@ -53,7 +53,7 @@ and 22 ps of uncertainty, with ideal clocks, so they are estimates.
 | Signal layers | M1 to M7 | M2 to M7 set in the flow | c4 |
 | Global-route overflow | 0 | 11,219 tracks | c4 |
 | Equivalence, placed netlist to RTL | proved | proved | c4 |
-| Clock insertion | 380 ps | not measured | |
+| Clock insertion | 380 ps | 411.6 ps at SS, placement estimates (open) | `make check-clock` on c4 |
 | Idle power | 15% of full load | not measured | |
 | Static IR drop | 3% per rail | not measured | |
 | Change-order budgets (52%) | met by the base layout | not measured | |
