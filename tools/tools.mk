@@ -33,6 +33,10 @@ endef
 CLOCK_TREE_ARGS = -max_skew $(CLOCK_MAX_SKEW) -no_inverters
 export CLOCK_TREE_ARGS
 
+# Steps that use the layout tool's own commands, sourced by flow/setup.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # $(call run_layout,SCRIPT,LOG,ENVIRONMENT)
 define run_layout
 env $(3) $(LAYOUT_TOOL) -no_init -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
