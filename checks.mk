@@ -5,7 +5,18 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PLACED_DEF     := $(B)/layout/detail_place.def
 
-.PHONY: ci tools-check function-check early-check floorplan-check equiv-check reset-check model
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff ci tools-check function-check early-check floorplan-check route-check equiv-check reset-check model
+
+# ----------------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------------
+
+# Every result from the sources to GDS, then the sign-off command and the
+# project's own measurements. SIGNOFF_ARGS passes options such as --record.
+signoff: $(GDS)
+	BUILD=$(B) scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 #  Landing
@@ -24,7 +35,7 @@ tools-check:
 # ----------------------------------------------------------------------------
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(B)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(B)/signoff/function
 
 reset-check:
 	RESET_X_DIR=$(B)/reset_x scripts/reset_x.sh
@@ -41,13 +52,19 @@ early-check: $(B)/layout/detail_place.odb
 
 floorplan-check: check-floorplan
 
+route-check: $(B)/layout/route_repair.odb
+	$(call run_layout,scripts/route_check.tcl,$(B)/logs/route_check.log,IN_DB=$< \
+	  SPEF=$(B)/layout/route_repair.spef DRC_REPORT=$(B)/reports/route_repair_drc.rpt \
+	  PENDING=signoff/pending)
+	@grep -E "^(ok|FAIL) " $(B)/logs/route_check.log
+
 # ----------------------------------------------------------------------------
 #  Equivalence
 # ----------------------------------------------------------------------------
 
 EQUIV_THREADS ?= 4
 
-equiv-check: $(B)/layout/detail_place.odb
-	tools/equiv.sh --top $(DESIGN) --netlist $(B)/layout/detail_place.def --out $(B)/equiv \
+equiv-check: $(B)/layout/route_repair.odb
+	tools/equiv.sh --top $(DESIGN) --netlist $(B)/layout/route_repair.def --out $(B)/equiv \
 	  --lib "$(LIB_FILES)" --lef "$(LEF_FILES)" --hints $(B)/synth/hints \
 	  --threads $(EQUIV_THREADS) $(RTL_FILES)

@@ -45,13 +45,14 @@ record() {
 # Function checks beside the layout flow
 make function-check >"$log_dir/function.log" 2>&1 &
 function_pid=$!
-step flow make place groute
+step flow make route groute
 function_status=0
 wait $function_pid || function_status=$?
 record function $function_status
 
 step early make early-check
 step floorplan make floorplan-check
+step route make route-check
 step equivalence make equiv-check
 
 echo

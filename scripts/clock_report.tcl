@@ -18,29 +18,42 @@ foreach name {IN_DB REPORT_DIR CLOCK_CORNER CLOCK_INSERTION_LIMIT} {
 }
 set corner $::env(CLOCK_CORNER)
 set limit  $::env(CLOCK_INSERTION_LIMIT)
-if {$corner ni {slow fast}} {
-    fail "CLOCK_CORNER is '$corner', not slow or fast"
-}
 if {![string is double -strict $limit] || $limit <= 0} {
     fail "CLOCK_INSERTION_LIMIT is '$limit', not a time in ps"
 }
 
-# One corner a session, as sign-off times it. The limit binds at the slow
-# corner, and the fast one is reported beside it.
-if {$corner eq "fast"} {
-    set ::env(LIB_FILES) $::env(FAST_LIB_FILES)
+# One corner a session, as sign-off times it. The limit binds at each.
+set corner_libraries {slow LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES}
+if {![dict exists $corner_libraries $corner]} {
+    fail "CLOCK_CORNER is '$corner', not slow, typical or fast"
 }
+set libraries [dict get $corner_libraries $corner]
+if {![info exists ::env($libraries)] || $::env($libraries) eq ""} {
+    fail "$libraries is not set for the $corner corner"
+}
+set ::env(LIB_FILES) $::env($libraries)
+
+# Wires are estimated from the placement or the global routes, or read from
+# a SPEF file of the routed design.
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) ne ""} {
+    set parasitics $::env(CLOCK_PARASITICS)
+} else {
+    set parasitics placement
+}
+if {$parasitics ni {placement global_routing} && ![file readable $parasitics]} {
+    fail "CLOCK_PARASITICS is '$parasitics', neither an estimate nor a readable SPEF file"
+}
+
 source [file dirname [info script]]/../flow/setup.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
-if {[info exists ::env(CLOCK_PARASITICS)]} {
-    set parasitics $::env(CLOCK_PARASITICS)
+if {$parasitics in {placement global_routing}} {
+    estimate_parasitics -$parasitics
 } else {
-    set parasitics placement
+    read_spef $parasitics
 }
-estimate_parasitics -$parasitics
 
 # ----------------------------------------------------------------------------
 #  Sinks by active edge
@@ -83,6 +96,10 @@ dict for {name edge} $sinks {
     lappend rows [list $name $edge [expr {$early - $offset}] [expr {$late - $offset}]]
 }
 
+if {![llength $rows]} {
+    fail "none of [dict size $sinks] sinks has an arrival"
+}
+
 set dump [open $::env(REPORT_DIR)/clock_insertion_${corner}_sinks.rpt w]
 puts $dump [format "%-70s %4s %9s %9s" sink edge early late]
 foreach row [lsort -real -decreasing -index 3 $rows] {
@@ -115,7 +132,7 @@ puts $report "clock        $clock_name"
 puts $report "corner       $corner"
 puts $report "parasitics   $parasitics"
 puts $report "sinks        [dict size $sinks]"
-puts $report "limit        $limit ps at slow"
+puts $report "limit        $limit ps"
 puts $report ""
 puts $report [format "%-7s %9s %9s %9s %9s" arrival lowest highest mean spread]
 foreach check {early late} index {2 3} {
@@ -150,9 +167,9 @@ close $in
 if {[llength $untimed]} {
     fail "[llength $untimed] sinks have no arrival, first [lindex $untimed 0]"
 }
-if {$corner eq "slow" && [llength $late_sinks]} {
+if {[llength $late_sinks]} {
     set worst [lindex [lsort -real -decreasing -index 3 $late_sinks] 0]
-    fail [format "%d sinks over %s ps at slow, latest %s at %.1f ps" \
-        [llength $late_sinks] $limit [lindex $worst 0] [lindex $worst 3]]
+    fail [format "%d sinks over %s ps at %s, latest %s at %.1f ps" \
+        [llength $late_sinks] $limit $corner [lindex $worst 0] [lindex $worst 3]]
 }
 puts "clock_report: PASS $corner, [dict size $sinks] sinks, latest [format %.1f [lindex [column_stats $rows 3] 1]] ps"

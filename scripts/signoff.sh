@@ -1,0 +1,48 @@
+#!/bin/bash
+# ============================================================================
+#  signoff.sh                      Sign-off run and own measurements
+# ============================================================================
+
+# scripts/signoff.sh [SIGNOFF_OPTION...]
+# Runs the sign-off command on the built layout, then the project's own
+# measurements, and ends non-zero when any of them fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+log_dir=$build/signoff_logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "    FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
+    tail -n 15 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# The sign-off run reads a great deal of memory, so nothing runs beside it.
+step signoff signoff run signoff/rse.toml --out "$build/signoff/rse" "$@"
+grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1
+
+step slvt make check-slvt
+step utilization make check-utilization
+step clock make check-clock
+step idle_power make check-idle-power
+step scan make check-scan
+step reset make reset-check
+
+echo
+echo "$passed passed, $failed failed${failures:+:$failures}"
+[ "$failed" -eq 0 ]
