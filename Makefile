@@ -8,7 +8,7 @@ THREADS ?= 8
 B       := $(BUILD)
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place groute cts route gds check-clock check-floorplan clean FORCE
+.PHONY: synth floorplan place groute cts route gds check-floorplan clean FORCE
 
 include tools/tools.mk
 
@@ -79,6 +79,12 @@ CLOCK_GATE_CELL   := ICGx1_ASAP7_75t_SL
 # columns have M2 and M4 beside M6, which alone crosses a macro
 CORE_UTILIZATION  ?= 63
 CORE_ASPECT       ?= 1.4
+
+# Core outline fixed at RTL freeze: 63% of the frozen netlist's cell and
+# macro area at 1.4:1, on the site and row grid. Set both empty to size the
+# core from the netlist again.
+CORE_WIDTH        ?= 242.244
+CORE_HEIGHT       ?= 339.12
 WEST_STRIP        := 15
 CHANNEL_WIDTH     := 27
 EAST_STRIP        := 33
@@ -95,35 +101,38 @@ PLACE_DENSITY     := 0.60
 SCAN_CHAINS       := 16
 SETUP_MARGIN      := 10
 
-# global route
-GROUTE_ADJUSTMENT := 0.25
+# global route; the detailed router fills the gcells to their full track
+# count, so no capacity is held back
+GROUTE_ADJUSTMENT := 0
 GROUTE_SKIP_FANOUT := 1000
 
 # clock tree
 CLOCK_MAX_SKEW        ?= 40
+CLOCK_MAX_SLEW        ?= 40
 CLOCK_INSERTION_LIMIT := 380
 SRAM_CLOCK_LEAD       ?= 40
 HOLD_MARGIN           ?= 10
 
 # routing and finish; the fakeram view has no layout, only its LEF abstract
 GROUTE_OVERFLOW_LIMIT ?= 0
+ROUTED_HOLD_MARGIN    ?= 3
 FILL_CELLS            := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY       := fakeram7_.*
 
-export CLOCK_MAX_SKEW CLOCK_INSERTION_LIMIT SRAM_CLOCK_LEAD HOLD_MARGIN
-export GROUTE_OVERFLOW_LIMIT FILL_CELLS
+export CLOCK_MAX_SKEW CLOCK_MAX_SLEW CLOCK_INSERTION_LIMIT SRAM_CLOCK_LEAD HOLD_MARGIN
+export GROUTE_OVERFLOW_LIMIT ROUTED_HOLD_MARGIN FILL_CELLS
 
-CLOCK_SETTINGS := $(CLOCK_MAX_SKEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN)
-ROUTE_SETTINGS := $(GROUTE_SETTINGS) $(GROUTE_OVERFLOW_LIMIT) $(HOLD_MARGIN)
+CLOCK_SETTINGS := $(CLOCK_MAX_SKEW) $(CLOCK_MAX_SLEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN)
+ROUTE_SETTINGS  = $(GROUTE_SETTINGS) $(GROUTE_OVERFLOW_LIMIT) $(HOLD_MARGIN)
 
 export LEAF_CLOCK_GATING CLOCK_GATE_CELL
-export CORE_UTILIZATION CORE_ASPECT WEST_STRIP CHANNEL_WIDTH EAST_STRIP BACK_GAP NORTH_BAND_SHARE ARRAY_ROW_GAP MACRO_HALO
+export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT WEST_STRIP CHANNEL_WIDTH EAST_STRIP BACK_GAP NORTH_BAND_SHARE ARRAY_ROW_GAP MACRO_HALO
 export MIN_ROUTING_LAYER MIN_CLOCK_LAYER MAX_ROUTING_LAYER
 export PLACE_DENSITY SCAN_CHAINS SETUP_MARGIN GROUTE_ADJUSTMENT GROUTE_SKIP_FANOUT
 
 COMMON_SETTINGS    := $(THREADS) $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS) \
                       $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(WEST_STRIP) $(CHANNEL_WIDTH) $(EAST_STRIP) \
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(WEST_STRIP) $(CHANNEL_WIDTH) $(EAST_STRIP) \
                       $(BACK_GAP) $(NORTH_BAND_SHARE) $(ARRAY_ROW_GAP) $(MACRO_HALO)
 PLACE_SETTINGS     := $(PLACE_DENSITY) $(SCAN_CHAINS) $(SETUP_MARGIN)
 GROUTE_SETTINGS    := $(GROUTE_ADJUSTMENT) $(GROUTE_SKIP_FANOUT)
@@ -171,7 +180,7 @@ $(NETLIST): $(B)/stamps/synth
 # its own, with a DEF for the open tools.
 define layout_stage
 $(B)/stamps/$(1): $(2) FORCE | $(DIRS)
-	$$(call stamp,$(2) flow/$(1).tcl flow/setup.tcl $(SDC_FUNC) tools/tools.mk,$$(COMMON_SETTINGS) $(3))
+	$$(call stamp,$(2) flow/$(1).tcl flow/setup.tcl $(SDC_FUNC) tools/tools.mk $(LAYOUT_HOOKS),$$(COMMON_SETTINGS) $(3))
 
 $(B)/layout/$(1).odb: $(B)/stamps/$(1)
 	$$(call run_layout,flow/$(1).tcl,$(B)/logs/$(1).log,$(if $(filter %.odb,$(2)),IN_DB=$(2)) \
@@ -191,7 +200,7 @@ $(eval $(call layout_stage,global_route,$(B)/layout/detail_place.odb,$(GROUTE_SE
 # As layout_stage, for the stages that time the slow and fast corners.
 define corner_stage
 $(B)/stamps/$(1): $(2) FORCE | $(DIRS)
-	$$(call stamp,$(2) flow/$(1).tcl flow/corners.tcl flow/setup.tcl $(SDC_FUNC) tools/tools.mk,$$(COMMON_SETTINGS) $$(FAST_LIB_FILES) $(3))
+	$$(call stamp,$(2) flow/$(1).tcl flow/corners.tcl flow/setup.tcl $(SDC_FUNC) tools/tools.mk $(LAYOUT_HOOKS),$$(COMMON_SETTINGS) $$(FAST_LIB_FILES) $(3))
 
 $(B)/layout/$(1).odb: $(B)/stamps/$(1)
 	$$(call run_layout,flow/$(1).tcl,$(B)/logs/$(1).log,IN_DB=$(2) \
@@ -201,7 +210,8 @@ endef
 $(eval $(call corner_stage,clock_tree,$(B)/layout/detail_place.odb,$(CLOCK_SETTINGS)))
 $(eval $(call corner_stage,global_route_final,$(B)/layout/clock_tree.odb,$(ROUTE_SETTINGS)))
 $(eval $(call corner_stage,detail_route,$(B)/layout/global_route_final.odb,$(ROUTE_SETTINGS)))
-$(eval $(call layout_stage,fill,$(B)/layout/detail_route.odb,$(FILL_CELLS)))
+$(eval $(call corner_stage,route_repair,$(B)/layout/detail_route.odb,$(ROUTED_HOLD_MARGIN)))
+$(eval $(call layout_stage,fill,$(B)/layout/route_repair.odb,$(FILL_CELLS)))
 $(eval $(call layout_stage,final,$(B)/layout/fill.odb,$(FILL_CELLS)))
 
 GDS := $(B)/layout/$(DESIGN).gds
@@ -215,7 +225,7 @@ $(GDS): $(B)/stamps/gds
 	  -r flow/gds_merge.py > $(B)/logs/gds_merge.log 2>&1 || { tail -20 $(B)/logs/gds_merge.log; exit 1; }
 
 cts:    $(B)/layout/clock_tree.odb
-route:  $(B)/layout/detail_route.odb
+route:  $(B)/layout/route_repair.odb
 gds:    $(GDS)
 
 floorplan: $(B)/layout/power_grid.odb $(B)/images/floorplan.png
@@ -251,14 +261,6 @@ $(B)/images/congestion.png: $(B)/stamps/image_congestion
 $(B)/images/%.png: $(B)/stamps/image_%
 	DEF=$(call picture_def,$*) IMAGE=$@ $(PICTURE) flow/image.tcl > $(B)/logs/image_$*.log 2>&1
 
-# Insertion at every sink, one corner a session. Only the slow corner is held
-# to the limit; the fast one is reported beside it.
-check-clock: $(B)/layout/clock_tree.odb
-	$(call run_layout,scripts/clock_report.tcl,$(B)/logs/clock_report_slow.log,IN_DB=$< \
-	  CLOCK_CORNER=slow REPORT_DIR=$(B)/reports)
-	$(call run_layout,scripts/clock_report.tcl,$(B)/logs/clock_report_fast.log,IN_DB=$< \
-	  CLOCK_CORNER=fast REPORT_DIR=$(B)/reports)
-
 check-floorplan: $(B)/layout/floorplan.odb $(B)/layout/detail_place.odb
 	FLOORPLAN_DEF=$(B)/layout/floorplan.def PLACED_DEF=$(B)/layout/detail_place.def \
 	  $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
@@ -269,3 +271,5 @@ clean:
 FORCE:
 
 include checks.mk
+include measure.mk
+include scan.mk

@@ -6,12 +6,18 @@ source [file dirname [info script]]/corners.tcl
 
 set sram_master   fakeram7_64x256
 set root_buffer   BUFx16f_ASAP7_75t_SL
+set ungated_buffer BUFx8_ASAP7_75t_SL
 set tree_buffers  {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tree_cell_regexp {^(BUF|INV|HB)}
 
 proc is_tree_cell {inst} {
     regexp $::tree_cell_regexp [[$inst getMaster] getName]
+}
+
+proc is_sink {inst} {
+    set master [[$inst getMaster] getName]
+    expr {![is_tree_cell $inst] && $master ne $::sram_master && ![string match ICG* $master]}
 }
 
 proc output_net {inst} {
@@ -95,6 +101,7 @@ foreach inst [$block getInsts] {
 puts "clock_tree: $upsized leaf gates with over $wide_fanout loads upsized"
 detailed_placement
 foreach gate $branch_gates {
+    $gate setPlacementStatus FIRM
     lassign [$gate getLocation] x y
     puts [format "clock_tree: branch gate %s at %.2f %.2f um" [$gate getName] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -177,9 +184,26 @@ foreach net [lsort -unique $bypassed] {
 }
 
 # The port's driver alone is too weak for the three gates, so one root
-# buffer beside the port drives them and the synchronizer's buffer.
-insert_buffer -buffer_cell $root_buffer -net core_clk -buffer_name clock_root \
-    -location [list [expr {double($gate_x) / $dbu}] [expr {double($port_y) / $dbu}]]
+# buffer beside the port drives them alone. The ungated registers hang on a
+# buffer of their own, because the wire to them put 41 ps and a slow edge on
+# the root net, ahead of every branch.
+set gate_pins {}
+set other_pins {}
+foreach iterm [loads $port_net] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm getInst] in $branch_gates} {
+        lappend gate_pins $pin
+    } else {
+        lappend other_pins $pin
+    }
+}
+set root_x [expr {double($gate_x) / $dbu}]
+insert_buffer -buffer_cell $root_buffer -load_pins [get_pins $gate_pins] -buffer_name clock_root \
+    -location [list $root_x [expr {double($port_y) / $dbu}]]
+if {[llength $other_pins]} {
+    insert_buffer -buffer_cell $ungated_buffer -load_pins [get_pins $other_pins] -buffer_name clock_ungated \
+        -location [list $root_x [expr {double($port_y + 3 * $row_height) / $dbu}]]
+}
 detailed_placement
 puts "clock_tree: branch gates on core_clk, [llength [loads $port_net]] loads on the port net"
 
@@ -292,6 +316,118 @@ dict for {sram net} $sram_branch {
 close $record
 
 # ----------------------------------------------------------------------------
+#  Leaf gates without buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder puts buffers behind most leaf gates, even for a few
+# registers, which adds 25 to 35 ps to the latest sinks. Where the buffers
+# behind a gate drive registers alone, and not too many, the gate drives
+# them itself at a larger size.
+set direct_limit    16
+set direct_span     25.0
+set small_gate      [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set direct_gate     [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set direct_gates    0
+set direct_removed  0
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $branch_gates} {
+        lappend leaf_gates $inst
+    }
+}
+foreach inst $leaf_gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set buffers {}
+    set sinks {}
+    set direct 1
+    foreach iterm [loads $gated] {
+        set load [$iterm getInst]
+        if {![is_tree_cell $load]} {
+            lappend sinks $iterm
+            continue
+        }
+        set out [output_net $load]
+        if {$out eq "NULL"} {
+            set direct 0
+            break
+        }
+        foreach sink [loads $out] {
+            if {![is_sink [$sink getInst]]} {
+                set direct 0
+            }
+            lappend sinks $sink
+        }
+        lappend buffers [list $load $out]
+    }
+    if {!$direct || ![llength $buffers] || [llength $sinks] > $direct_limit} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink [concat $sinks [list [$inst findITerm GCLK]]] {
+        lassign [pin_center $sink] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span > $direct_span} {
+        continue
+    }
+    foreach entry $buffers {
+        lassign $entry buffer out
+        foreach sink [loads $out] {
+            $sink disconnect
+            $sink connect $gated
+        }
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+        incr direct_removed
+    }
+    $inst swapMaster [expr {[llength $sinks] > 8 ? $direct_gate : $small_gate}]
+    incr direct_gates
+}
+puts "clock_tree: $direct_gates leaf gates drive their registers, $direct_removed buffers removed"
+detailed_placement
+
+# The larger gates load the tree buffers ahead of them, which are sized again.
+estimate_parasitics -placement
+rebalance_clock_tree $::env(CLOCK_MAX_SLEW)
+
+# Some buffers still drove ten gates at a slew over 100 ps, which routing
+# made 70 ps slow. Each tree buffer over the slew limit takes the next size
+# up, a few passes over.
+set buffer_sizes [lsort -command {apply {{a b} {
+    expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}
+}}} $tree_buffers]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set upsized 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $buffer_sizes $master]
+        if {$size < 0 || $size == [llength $buffer_sizes] - 1} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/Y]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $::env(CLOCK_MAX_SLEW)} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
+            incr upsized
+        }
+    }
+    puts "clock_tree: pass $pass, $upsized tree buffers over $::env(CLOCK_MAX_SLEW) ps upsized"
+    if {!$upsized} {
+        break
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 #  Non-default rule
 # ----------------------------------------------------------------------------
 
@@ -300,10 +436,6 @@ close $record
 # crowded channels do not lose tracks to them.
 create_ndr -name clock_double -width *2 -spacing *2
 
-proc is_sink {inst} {
-    set master [[$inst getMaster] getName]
-    expr {![is_tree_cell $inst] && $master ne $::sram_master && ![string match ICG* $master]}
-}
 
 set ruled 0
 set nets [list $port_net]

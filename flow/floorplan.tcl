@@ -43,11 +43,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The outline was fixed at RTL freeze from the frozen netlist at the starting
+# utilization. Without it, as for a trial netlist, the outline follows the
+# netlist's area.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect      $::env(CORE_ASPECT)
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap [expr {$core_width * $aspect}] $row_height]
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+    set core_width  [snap $::env(CORE_WIDTH) $site_width]
+    set core_height [snap $::env(CORE_HEIGHT) $row_height]
+} else {
+    set core_width  [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+    set core_height [snap [expr {$core_width * $aspect}] $row_height]
+}
 
 # The margin is a whole number of rows and sites, and a multiple of the
 # M4 track pitch, so that rows, tracks and macro pins share one grid.

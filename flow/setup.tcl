@@ -3,6 +3,7 @@
 # ============================================================================
 
 set_thread_count $::env(THREADS)
+source $::env(LAYOUT_HOOKS)
 
 foreach file $::env(LIB_FILES) {
     read_liberty $file
