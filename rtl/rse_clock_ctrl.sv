@@ -36,10 +36,19 @@ module rse_clock_ctrl (
     pb_open  <= pb_enable | pb_busy | port_reset | reset;
   end
 
+  // The port reset also opens a closed gate at once, without waiting for
+  // the open flag, so that the handshake registers behind it are cleared at
+  // the first edge of the reset from any power-up state.
+  logic rec_gate_enable;
+  logic pb_gate_enable;
+
+  assign rec_gate_enable = rec_open | port_reset;
+  assign pb_gate_enable  = pb_open | port_reset;
+
   // Record branch
   rse_clock_gate u_rec_gate (
     .clk         (core_clk),
-    .enable      (rec_open),
+    .enable      (rec_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (rec_clk)
   );
@@ -47,7 +56,7 @@ module rse_clock_ctrl (
   // Playback branch
   rse_clock_gate u_pb_gate (
     .clk         (core_clk),
-    .enable      (pb_open),
+    .enable      (pb_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (pb_clk)
   );

@@ -98,6 +98,9 @@ module reset_x_tb;
   // reset arrives, so that only the reset term of the branch enable can open
   // them. From then on a branch clock must never be unknown, because an X
   // edge would run the synchronous resets and hide a gate that stays shut.
+  // The port reset opens the gates directly, so its unknown value before the
+  // synchronizer has flushed gives unknown branch clocks. An early edge is
+  // one taken while the port reset is known to be low.
   int  early_edges;
   int  clock_unknown;
   bit  reset_seen;
@@ -117,7 +120,7 @@ module reset_x_tb;
   end
 
   always @(posedge dut.rec_clk or posedge dut.pb_clk) begin
-    if (!reset_seen) begin
+    if (!reset_seen && dut.core_port_reset === 1'b0) begin
       early_edges <= early_edges + 1;
     end
   end
