@@ -2,7 +2,7 @@
 #  measure.mk                      Own measurements of the final layout
 # ============================================================================
 
-.PHONY: measure check-slvt check-utilization check-clock check-idle-power
+.PHONY: measure check-slvt check-utilization check-clock check-idle-power check-bumps
 
 # ----------------------------------------------------------------------------
 #  Inputs and settings
@@ -36,7 +36,7 @@ MEASURE_ENV := THREADS=$(MEASURE_THREADS) REPORT_DIR=$(B)/reports
 #  Checks
 # ----------------------------------------------------------------------------
 
-measure: check-slvt check-utilization check-clock check-idle-power
+measure: check-slvt check-utilization check-clock check-idle-power check-bumps
 
 check-slvt: $(FINAL_DB)
 	@mkdir -p $(B)/logs $(B)/reports
@@ -69,3 +69,7 @@ check-idle-power: $(FINAL_DB)
 	  IDLE_POWER_LIMIT=$(IDLE_POWER_LIMIT))
 	@cat $(B)/reports/idle_power.rpt
 	@grep -h '^idle_power:' $(B)/logs/idle_power.log
+
+# The sign-off configuration's bump points must lie on this layout's straps.
+check-bumps: $(FINAL_DB)
+	python3 scripts/bump_sources.py $(B)/layout/final.def --check signoff/$(DESIGN).toml

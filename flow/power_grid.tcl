@@ -13,16 +13,50 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #  Core grid
 # ----------------------------------------------------------------------------
 
+# Cells in the gaps between macro rows reach the grid only through the M6
+# straps that cross the gap. The M6 pitch is a fifth of the macro row pitch,
+# with its pair of straps in the middle of every gap, so that both nets
+# cross each gap.
+set gap_centres {}
+set sram_boxes  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_boxes [$inst getBBox]
+    }
+}
+foreach lower $sram_boxes {
+    foreach upper $sram_boxes {
+        set gap [expr {[$upper yMin] - [$lower yMax]}]
+        if {[$upper xMin] == [$lower xMin] && $gap > 0 && $gap < 6 * $dbu} {
+            lappend gap_centres [expr {([$upper yMin] + [$lower yMax]) / 2}]
+        }
+    }
+}
+set gap_centres [lsort -integer -unique $gap_centres]
+if {[llength $gap_centres] < 2} {
+    error "power_grid: found [llength $gap_centres] gaps between macro rows, expected several"
+}
+set m6_pair      [expr {0.288 + 0.096 + 0.288}]
+set macro_pitch  [expr {double([lindex $gap_centres 1] - [lindex $gap_centres 0]) / $dbu}]
+set m6_pitch     [expr {$macro_pitch / 5}]
+set core_bottom  [[$block getCoreArea] yMin]
+set first_gap    [expr {double([lindex $gap_centres 0] - $core_bottom) / $dbu}]
+set m6_offset    [expr {fmod($first_gap - $m6_pair / 2, $m6_pitch)}]
+puts [format "power_grid: M6 pitch %.3f um, offset %.3f um, gaps at %s" $m6_pitch $m6_offset \
+    [lmap centre $gap_centres {format %.2f [expr {double($centre) / $dbu}]}]]
+
 # Rails on M1 and M2 along the rows, upright M5 straps that pick them up,
-# then M6 and M7 straps and an M8 and M9 mesh, which no signal uses.
+# then M6 and M7 straps and an M8 and M9 mesh, which no signal uses. The
+# mesh straps are at their widest and twice as dense as the M7 ones, because
+# they spread each bump's current and M9 has 0.4 ohm a square.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 10.8 -offset 3.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -36,6 +36,7 @@ step() {
 step signoff signoff run signoff/rse.toml --out "$build/signoff/rse" "$@"
 grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1
 
+step bumps make check-bumps
 step slvt make check-slvt
 step utilization make check-utilization
 step clock make check-clock
