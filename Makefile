@@ -115,7 +115,7 @@ HOLD_MARGIN           ?= 10
 
 # routing and finish; the fakeram view has no layout, only its LEF abstract
 GROUTE_OVERFLOW_LIMIT ?= 0
-ROUTED_HOLD_MARGIN    ?= 3
+ROUTED_HOLD_MARGIN    ?= 10
 FILL_CELLS            := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY       := fakeram7_.*
 
@@ -226,7 +226,7 @@ $(GDS): $(B)/stamps/gds
 
 cts:    $(B)/layout/clock_tree.odb
 route:  $(B)/layout/route_repair.odb
-gds:    $(GDS)
+gds:    $(GDS) $(B)/images/final.png
 
 floorplan: $(B)/layout/power_grid.odb $(B)/images/floorplan.png
 place:     $(B)/layout/detail_place.odb $(B)/images/global_place.png $(B)/images/detail_place.png
@@ -269,6 +269,9 @@ clean:
 	rm -rf $(B)/stamps $(B)/logs $(B)/reports $(B)/synth $(B)/layout $(B)/images
 
 FORCE:
+
+# Stamps are kept, so that a picture is redrawn only when its input changes.
+.SECONDARY:
 
 include checks.mk
 include measure.mk

@@ -99,6 +99,39 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock_tree: $upsized leaf gates with over $wide_fanout loads upsized"
+
+# The placer leaves a leaf gate near its enable logic, which was up to 85 um
+# from its registers, and the routed wire from the gate to its registers then
+# took 50 ps. Each leaf gate goes to the middle of its registers, so that the
+# tree reaches the gate and the gate's own net stays short.
+set gate_pull 10.0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $branch_gates} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL" || ![llength [loads $gated]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [loads $gated] {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    set centre_x [expr {round($sum_x / $count)}]
+    set centre_y [expr {round($sum_y / $count)}]
+    lassign [$inst getLocation] x y
+    if {(abs($x - $centre_x) + abs($y - $centre_y)) > $gate_pull * $dbu} {
+        $inst setLocation $centre_x $centre_y
+        incr moved
+    }
+}
+puts "clock_tree: $moved leaf gates moved to their registers"
 detailed_placement
 foreach gate $branch_gates {
     $gate setPlacementStatus FIRM
