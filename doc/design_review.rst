@@ -83,7 +83,7 @@ the plan.
      - Clock insertion misses 380 ps with RVT clock cells
      - medium
      - Clock entry at the west middle, SLVT clock cells on M5 to M7, one leaf gate level.
-     - Insertion measurement after the clock tree (not built yet)
+     - ``make check-clock`` on the routed layout at SS, TT and FF; still missed at SS by about 12 ps (runs/first_route.rst, signoff/pending)
    * - R1
      - A stripe opens while its parity drive is full, and a unit or descriptor is lost
      - high

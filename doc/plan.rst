@@ -276,6 +276,19 @@ Clock buffers and gates are SLVT on M5 to M7 with a non-default rule. The SRAM
 clock pins hang on their branch ahead of the register leaves, which gives the
 SRAM inputs hold margin and the read paths setup margin.
 
+The tree is built as follows. The three branch gates (ICGx5) stand fixed
+beside the port under one root buffer, and the ungated registers (reset
+synchronizers and branch enables) hang on a second buffer there. The tree
+builder builds each branch from its gate with a skew bound of 40 ps. The SRAM
+clock pins are taken off before the tree is built and tapped onto the inner
+tree buffer of their branch that arrives nearest 40 ps ahead of the mean
+register. Leaf gates with over 8 registers are ICGx4. A leaf gate whose
+registers, at most 16, lie within a span of 25 um drives them without tree
+buffers, and every tree buffer whose edge is over 40 ps is upsized. The
+branch enables are registered, and the port reset opens the record and
+playback gates directly, so that the port registers behind them are cleared
+at the first edge of the reset from any power-up state.
+
 6.3 Reset
 ---------
 
@@ -306,8 +319,22 @@ any logic wider than a two-input gate.
 
 The core is a rectangle of aspect 1.4:1, north-south longer, sized for 63%
 utilization of cells and macros. The first estimate gave about 235 um by
-330 um, and the present netlist gives 241.6 um by 338.3 um. The outline is
-fixed at RTL freeze from the synthesized area.
+330 um. The outline was fixed at RTL freeze from the frozen netlist, whose
+14,407 um2 of cells and 37,346 um2 of SRAMs give the core and die listed in
+the following table at 63%, on the 0.054 um site and 0.27 um row grid.
+
+============================ ========================
+Outline                      Size
+============================ ========================
+Core                         242.244 um x 339.12 um
+Core area                    82,150 um2
+Margin, core to die edge     2.16 um
+Die                          246.564 um x 343.44 um
+============================ ========================
+
+The floorplan uses this outline from the freeze on (``CORE_WIDTH`` and
+``CORE_HEIGHT`` in the Makefile), and the floorplan check holds the netlist
+to 63% within one point of it.
 
 8.2 Regions
 -----------
@@ -340,8 +367,7 @@ channel carries 256 ingest bits, 256 drain bits and 512 bits of gather for
 its group, 1,024 tracks, against about 1,100 tracks of a 24 um channel on
 M3, M5 and M7 after the router's 25% reduction. The channels are 27 um wide
 to leave room for the clock and for repeaters. The widths across the array
-are derived in the following table for the outline of 241.6 by 338.3 um that
-63% utilization gives the netlist of 16 drives.
+are derived in the following table for the frozen outline.
 
 ============================ ===========
 Strip, west to east          Width
@@ -350,8 +376,8 @@ West strip                   15 um
 Macro columns, 4 x 33.25 um  133 um
 Channels, 2 x 27 um          54 um
 Gap between pair backs       6 um
-East strip                   33.55 um
-Core width                   241.6 um
+East strip                   34.2 um
+Core width                   242.244 um
 ============================ ===========
 
 The macro rows stand 4.32 um apart, so that wires across a column have M2
@@ -387,9 +413,30 @@ resets, ``scan_*``
 
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, reached from
 the M1 rails and the SRAMs' M4 supply pins through straps and via stacks on
-the layers between. The static drop is at most 3% on each rail at the
-sign-off power corner, with each SRAM counted at 1.8 mW. There is one level,
+the layers between. The static drop is at most 3% on each rail at SS, the
+corner of every target, with each SRAM counted at 1.8 mW. There is one level,
 so the whole drop limit belongs to this block.
+
+The straps of each layer are listed in the following table. Each layer
+carries a VDD and a VSS strap in every pitch.
+
+====== ========== ========= ========== ==========================================
+Layer  Direction  Width     Pitch      Note
+====== ========== ========= ========== ==========================================
+M1, M2 horizontal 0.018 um  0.54 um    rails along the rows
+M5     vertical   0.12 um   5.4 um     core; 7 straps at 4 um over each SRAM
+M6     horizontal 0.288 um  10.224 um  a fifth of the macro row pitch, so that
+                                       both nets cross every gap between rows
+M7     vertical   0.544 um  21.6 um
+M8     horizontal 2.0 um    10.8 um    the layer's largest width
+M9     vertical   2.0 um    10.8 um    the layer's largest width
+====== ========== ========= ========== ==========================================
+
+The grid is fed at a bump array of 43.2 um, VDD and VSS alternating in a
+checkerboard, 48 bumps in 8 rows and 6 columns centred on the die. Each bump
+has a 16 um pad on the M9 strap of its own net. The sign-off configuration
+gives each pad as points on the part of that strap that lies under it,
+written by ``scripts/bump_sources.py`` from the final DEF.
 
 9 Verification
 ==============
@@ -404,7 +451,10 @@ utilization at the floorplan, SLVT share (at most 35% of instances), clock
 insertion (at most 380 ps), the idle-power ratio (at most 15% of full load), a
 scan shift simulation through every chain, and a four-state simulation in
 which no control output is unknown after reset. There is one level, so flat
-timing across a hierarchy does not apply.
+timing across a hierarchy does not apply. The SDC sets no slew limit on clock
+paths, so no clock slew script is run, and the sign-off command holds the
+clock-pin slew to its own limit. A last script holds the bump points of the
+sign-off configuration to the M9 straps of the final layout.
 
 9.1 Testbench runs
 ------------------

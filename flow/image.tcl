@@ -13,5 +13,6 @@ set die   [$block getDieArea]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -resolution 0.25 $::env(IMAGE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -resolution $resolution $::env(IMAGE)
 exit

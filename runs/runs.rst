@@ -12,9 +12,9 @@ Dianthus-RSE run table
 Each run of the layout flow that decided something is listed in the
 following table. Timing is at the slow corner with 5% derates and 22 ps of
 uncertainty and ideal clocks, after detailed placement (placed) and with
-global-route wires (GR). Overflow is the global router's, in tracks. No run
-has reached detailed routing yet, so there is no DRC count. Area is the
-standard-cell and macro area in um2.
+global-route wires (GR). Overflow is the global router's, in tracks, with a
+quarter of every layer held back. These runs stopped at global route, so
+there is no DRC count. Area is the standard-cell and macro area in um2.
 
 ======= ========== ============================== ========= ========= ========= ======== ========== ======= ======
 Run     Drives     Change                         WNS (ps)  TNS (ps)  Hold (ps) GR WNS   Overflow   Util.   Area
@@ -51,12 +51,45 @@ path from the ingest beat counter to an accumulator bank enable missed by
 tracks with small RTL changes, so the floorplan is not yet robust against
 congestion in the channels.
 
-2 Records
+2 Routed runs
+=============
+
+The whole make runs from the sources to GDS are listed in the following
+table. Timing is on extracted routes after the routed repair stage, at SS for
+setup and at FF for hold, as the flow times it. Overflow is the final global
+route's after repair, DRC the router's violations, and insertion the latest
+register clock pin at SS on extracted routes (limit 380 ps). Area is the
+placed standard-cell area and its share of the free rows.
+
+===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
+Run   Commit    Change                                 WNS (ps) TNS    Hold     Overflow  DRC   Insertion Area
+                                                                       (ps)     (tracks)        (ps)
+===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
+f1    27e9eeb   first route, global route at 0.25      +7.9     0      +3.7     8,305     0     450.8     55,831 (68.0%)
+f2    f6f4b37   new tree, all tracks in global route   +14.0    0      -0.9     0         0     384.7     55,831 (68.0%)
+b3    f6f4b37   tree buffers sized by slew             +26.5    0      +5.4     0         0     368.1     55,831 (68.0%)
+b4    934d7ec   branch gates open on reset             +1.4     0      +9.3     0         0     379.7     55,782 (67.9%)
+b5    934d7ec   wide M8 and M9 mesh                    +19.3    0      +10.1    0         0     \-        55,841 (68.0%)
+b7    48c0d63   M6 straps across every row gap         +21.1    0      +10.1    0         0     406.7     55,808 (67.9%)
+b8    ec3b433   leaf gates at their registers          +19.0    0      +10.0    0         0     391.7     55,808 (67.9%)
+b9    \-        b8, no tree cells in the row gaps      +21.5    0      +10.1    0         0     434.5     55,808 (67.9%)
+===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
+
+Runs f1 and f2 timed f2's route before the routed repair stage existed, so
+their hold is before repair. Run f2 is the layout of the first sign-off run
+s1, and run b8 that of the second, s2. Run b9 was not kept, because it made
+the tree 43 ps later. Every run used 6 or 8 threads, and a run repeats
+exactly at a fixed thread count (run b8 and the rebuild for run s2 gave the
+same DEF).
+
+3 Records
 =========
 
 The runs that set the flow are recorded on their own pages: channel regions
 (runs r1 to r3), the south band (run r4), the ingest write region (run r5)
 the south band with the channel copies (runs c1 and c2), the paths closed in
-the RTL (runs c2 to c4), and the first clock tree with the final global route
+the RTL (runs c2 to c4), the first clock tree with the final global route
 (run t4, whose slack is after the tree with propagated clocks, at global
-route, and whose hold is at FF).
+route, and whose hold is at FF), the first detailed routes and the clock
+tree fixes (runs f1 to b9), and the sign-off runs with their misses (runs s1
+and s2).
