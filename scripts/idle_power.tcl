@@ -244,7 +244,7 @@ if {[lindex $pin_counts 0] != [lindex $pin_counts 1]} {
 # ----------------------------------------------------------------------------
 
 set report [open $::env(REPORT_DIR)/idle_power.rpt w]
-puts $report "corner       typical"
+puts $report "libraries    [file tail [lindex $::env(POWER_LIB_FILES) 0]] and the rest of POWER_LIB_FILES"
 puts $report "parasitics   $::env(PARASITICS)"
 puts $report "limit        $limit% of full load"
 puts $report ""

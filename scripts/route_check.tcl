@@ -179,15 +179,11 @@ if {$violations && "router_drc" ni $pending} {
 #  Slack
 # ----------------------------------------------------------------------------
 
+# Unconstrained endpoints and constraints that match nothing are the early
+# sign-off run's to find, on the same constraints.
+
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
-
-set unconstrained [llength [sta::unconstrained_endpoints]]
-if {$unconstrained} {
-    fail "$unconstrained unconstrained endpoints"
-} else {
-    puts "ok    no unconstrained endpoint"
-}
 
 foreach corner {slow fast} {
     foreach {check key} {max routed_setup_slack min routed_hold_slack} {
