@@ -319,9 +319,12 @@ any logic wider than a two-input gate.
 
 The core is a rectangle of aspect 1.4:1, north-south longer, sized for 63%
 utilization of cells and macros. The first estimate gave about 235 um by
-330 um. The outline was fixed at RTL freeze from the frozen netlist, whose
-14,407 um2 of cells and 37,346 um2 of SRAMs give the core and die listed in
-the following table at 63%, on the 0.054 um site and 0.27 um row grid.
+330 um. The RTL was frozen once the routed layout had passed gate-level
+simulation, at the branch gate fix of commit 934d7ec, and later RTL changes
+need a reason from a report, a review or a failing test. The outline was
+fixed at the freeze from the frozen netlist, whose 14,407 um2 of cells and
+37,346 um2 of SRAMs give the core and die listed in the following table at
+63%, on the 0.054 um site and 0.27 um row grid.
 
 ============================ ========================
 Outline                      Size

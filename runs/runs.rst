@@ -91,5 +91,7 @@ the south band with the channel copies (runs c1 and c2), the paths closed in
 the RTL (runs c2 to c4), the first clock tree with the final global route
 (run t4, whose slack is after the tree with propagated clocks, at global
 route, and whose hold is at FF), the first detailed routes and the clock
-tree fixes (runs f1 to b9), and the sign-off runs with their misses (runs s1
-and s2).
+tree fixes (runs f1 to b9), the sign-off runs with their misses (runs s1
+and s2), the own measurement scripts and the landing checks. The file
+runs/signoff.csv holds the main figures of run s2, as the sign-off command
+wrote them with ``--record``.

@@ -7,66 +7,77 @@ ports, and plays a recording back in order from drive completions that arrive
 out of order. It is one flat level, top module `rse`, in ASAP7 at 1.35 GHz,
 with 24 single-port 64x256 SRAMs.
 
-![Placed layout](runs/images/placed.png)
+![Routed layout](runs/images/routed.png)
 
 ## Status
 
-The design is not signed off. The whole RTL at `NUM_DRIVES` = 16 passes every
-testbench run in both simulators, the mutant check runs in CI, and the design
-is placed at full size on the planned floorplan and judged at global route.
-Clock tree, detailed routing, GDS and the full sign-off run have not been
-made yet. Every figure below comes from the run named in its row, on commit
-6d51a07 (run c4, a clean clone run as CI runs it) unless the row says
-otherwise.
+The design is not signed off. The full-size block is routed to GDS with no
+router violation, and the second full sign-off run (s2) passed 26 checks and
+failed two: the static drop, and the port skew of 5 of 1,977 port registers,
+led by the last flop of scan chain 5. These and the clock insertion delay
+miss their limits and stand in `signoff/pending` with their figures and
+causes.
+
+The RTL is frozen at commit 934d7ec. The core outline that 63% utilization
+of the frozen netlist gives at 1.4:1 (242.244 by 339.12 um) is fixed in the
+Makefile, and later RTL changes need a reason from a report, a review or a
+failing test. Every figure below comes from the run named in its row, on
+commit ec3b433 (layout run b8, sign-off run s2) unless the row says
+otherwise. Runs are listed in `runs/runs.rst`.
 
 | Item | State |
 |---|---|
 | Specification, interface, review record, protocol models | closed |
-| RTL, all units at full size | closed, not frozen |
-| Testbench, 12 runs, Verilator and four-state | closed; known misses in the plan and `signoff/pending` |
-| Synthesis and placement at full size | closed |
-| Global route | open: 11,219 tracks of overflow, mostly in the channels |
-| Scan chains | stitched by location; shift simulation not written |
-| Clock tree, routing, GDS, full sign-off | open: stages written, the first tree misses the insertion limit (runs/) |
-| Own measurements (clock insertion, idle power, IR drop, clock slew) | open |
+| RTL, all units at full size | closed, frozen |
+| Testbench, 12 runs, coverage and mutants | closed; known misses in the plan and `signoff/pending` |
+| Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, no router violation |
+| Full sign-off run | open: run s2 fails the static drop and the port skew (`runs/signoff_second.rst`) |
+| Own measurements | all written and run by `make signoff`; clock insertion misses at SS (`runs/own_checks.rst`) |
 | Change order revision | not started |
 
 ## Targets and results
 
 The targets of the statement of work are set against the latest figures in
-the following table. "Placed" figures are at the slow corner with 5% derates
-and 22 ps of uncertainty, with ideal clocks, so they are estimates.
+the following table. Timing is from the sign-off run, on extracted
+parasitics, at SS for setup and at SS and FF for hold, with 5% derates and
+the SRAM's typical-only view, so paths through the SRAMs are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.35 GHz (740.7 ps) | placed WNS +5.7 ps, TNS 0 | c4 |
-| Hold | 0 ps or more | placed +16.5 ps | c4 |
+| Core clock, setup at SS | 740.7 ps | WNS +24.9 ps, both modes | s2 |
+| Hold at SS and FF | 0 ps or more | +3.1 ps | s2 |
 | Record throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
 | Playback throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
 | Head-of-line latency | 6 cycles | 5 cycles | bench `workload`, `hol` |
-| Bench coverage | 90% of lines and branches | 100% and 100% (not yet in CI) | bench, commit b656f1e |
-| Mutants | 26 of 30 and 14 of 20 caught | both bars met; 5 known misses listed in the plan | bench, commit b656f1e |
-| Size | about 80,000 cells, 24 SRAMs | 78,430 cells, 32,428 registers, 24 SRAMs | c4 synthesis |
-| Utilization at floorplan | 63% | 63.0% (68.0% placed) | c4 |
-| Outline | 1.4:1, north-south longer | 241.6 x 338.3 um core | c4 |
-| SLVT share | 35% of instances | 5.0% of synthesized cells | c4 synthesis |
-| Signal layers | M1 to M7 | M2 to M7 set in the flow | c4 |
-| Global-route overflow | 0 | 11,219 tracks | c4 |
-| Equivalence, placed netlist to RTL | proved | proved | c4 |
-| Clock insertion | 380 ps | 411.6 ps at SS, placement estimates (open) | `make check-clock` on c4 |
-| Idle power | 15% of full load | not measured | |
-| Static IR drop | 3% per rail | not measured | |
+| Bench coverage | 90% of lines and branches | met, in CI | s2, CI |
+| Mutants | 85% of 30 and 70% of 20 | met; 5 known misses listed in the plan | s2, CI |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 runs | s2 |
+| Size | about 80,000 cells, 24 SRAMs | 78,258 synthesized cells, 24 SRAMs | s2 |
+| Utilization | 63% at the floorplan | 63.0% at the floorplan, 69.5% final | b8, `make check-utilization` |
+| Outline | 1.4:1, north-south longer | 242.244 x 339.12 um core, fixed at RTL freeze | b8 |
+| SLVT share | 35% of instances | 11.1% of 112,381 standard cells | b8, `make check-slvt` |
+| Signal layers | M1 to M7; M8, M9 power | M2 to M7 routed; M8, M9 power only | b8 |
+| Global-route overflow | 0 | 0 tracks | b8 |
+| Router DRC and antennas | clean | 0 and 0 | b8 |
+| DRC and LVS of the GDS | clean | pass | s2 |
+| Equivalence, routed netlist to RTL | proved | proved | CI rehearsal, s2 |
+| Clock insertion | 380 ps | 391.7 ps at SS (open), 311.4 at TT, 270.3 at FF | b8, `make check-clock` |
+| Idle power | 15% of full load | 4.27% at SS | b8, `make check-idle-power` |
+| Static IR drop | 3% per rail | VDD 7.41%, VSS 7.16% at SS (open); median 1.1% | s2 |
+| Port skew at port registers | 5% of the period (37.0 ps) | 46.9 ps at SS, 39.5 ps at TT (open) | s2 |
+| Power at the workload | none | 168.1 mW at SS, SRAMs at 1.8 mW each | s2 |
+| Scan chains | 16, flushed in simulation | 16 of 16 pass | b8, `make check-scan` |
 | Change-order budgets (52%) | met by the base layout | not measured | |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | design specification: units, pipelines, clocking, floorplan, drive count, protocol model |
+| `doc/plan.rst` | design specification: units, pipelines, clocking, floorplan, power grid, drive count, protocol model |
 | `doc/interface.rst` | ports, registers, ordering and reset behaviour, the reference for verification |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
-| `runs/` | run table and the records of runs that decided something |
-| `tools/README.rst` | the tools behind synthesis, layout, simulation and equivalence, with versions |
+| `runs/` | run table, records of the runs that decided something, sign-off excerpts and pictures |
+| `tools/README.rst` | the tools behind synthesis, layout, simulation and equivalence, with versions and the step each runs |
 
 ## Building
 
@@ -79,7 +90,12 @@ models, the four tools listed in `tools/README.rst`, and the sign-off command
 |---|---|
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place` | floorplan, power grid, scan, placement and repair, with pictures |
-| `make groute` | global route for judging the floorplan |
+| `make groute` | global route of the placement, for judging the floorplan |
+| `make route` | clock tree, global and detailed routing, routed repair |
+| `make gds` | fill, final views, GDS and the routed picture |
+| `make signoff` | everything above, the sign-off command and the own measurements |
+| `make measure` | SLVT share, utilization, clock insertion, idle power, bump points |
+| `make check-scan` | shift simulation through all 16 scan chains |
 | `make reset-check` | four-state reset simulation of the top |
 | `make model` | Murphi models of the playback protocol (outside CI, about 5 minutes) |
 | `make ci` | the landing checks, as CI runs them |
@@ -90,7 +106,9 @@ of its inputs changes.
 ## Test
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks on the RTL beside the layout flow at full size through
-global route, then the early sign-off on the placed design, the floorplan
-check and the equivalence check of the placed netlist against the RTL, and
-ends with a line of the form `N passed, N failed`.
+bench, coverage and mutant checks on the RTL beside the layout flow at full
+size through detailed routing and the routed repair, then the early sign-off
+on the placed design, the floorplan check, the routed layout check (macros,
+supplies, unrouted nets, router violations and slack against
+`signoff/pending`) and the equivalence proof of the routed netlist against
+the RTL, and ends with a line of the form `N passed, N failed`.
