@@ -137,3 +137,11 @@ buffers are earlier than the rest.
 The variants were judged one placement each, and placement noise of earlier
 runs was up to 60 ps of slack. The estimates under-read the routed insertion
 by 19 to 30 ps.
+
+6 Picture
+---------
+
+The routed layout of run b8, the layout of sign-off run s2, is kept as
+images/routed.png, drawn by ``make gds`` at 0.5 um a pixel without the
+supply nets. The layout after the clock tree of the earlier trial is
+images/clock_tree.png.

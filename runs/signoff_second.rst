@@ -129,3 +129,12 @@ deck ran on 175 of the die's 875 windows, and 140,500 markers in 14 rules
 that stock blocks break as well were not judged. The kit has no LVS deck,
 so LVS traced the GDS's metal and vias to the cells' pins. Paths through the
 SRAMs rest on their typical-only view and are estimates.
+
+5 Picture
+---------
+
+The layout that run s2 signed is drawn in images/routed.png. No picture of
+the drop map was committed. The figures of section 2 come from the command's
+own voltage tables (ir/VDD.voltage.csv and ir/VSS.voltage.csv of the run's
+folder), which were read by position: the gaps between macro rows lie at
+y = 128.6 to 132.9, 179.7 to 184.0, 230.8 to 235.2 and 282.0 to 286.3 um.
