@@ -91,3 +91,9 @@ min    = 345.6
 [[goal]]
 figure = "bench_hol_latency_cycles"
 max    = 6
+
+# Outline fixed at RTL freeze: 242.244 x 339.12 um core at 63% utilization,
+# 1.4:1 with the north-south side longer, 2.16 um margin, 246.564 x 343.44 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 84680
