@@ -7,7 +7,7 @@ PLACED_DEF     := $(B)/layout/detail_place.def
 
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff ci tools-check function-check early-check floorplan-check route-check equiv-check reset-check model
+.PHONY: signoff ci tools-check function-check early-check floorplan-check route-check equiv-check reset-check reset-check-gates model
 
 # ----------------------------------------------------------------------------
 #  Sign-off
@@ -39,6 +39,12 @@ function-check:
 
 reset-check:
 	RESET_X_DIR=$(B)/reset_x scripts/reset_x.sh
+
+# The routed netlist by default. RESET_NETLIST takes another revision.
+RESET_NETLIST ?= $(FINAL_NETLIST)
+
+reset-check-gates:
+	RESET_X_DIR=$(B)/reset_x_gates scripts/reset_x_gates.sh --netlist $(RESET_NETLIST)
 
 model:
 	MURPHI_BUILD=$(abspath $(B))/murphi model/murphi/run.sh

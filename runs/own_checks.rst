@@ -67,3 +67,72 @@ route_check            missing parasitics                               ``FAIL  
 * The four-state reset check simulates the RTL, not the netlist.
 * The routed check leaves unconstrained endpoints and unmatched constraints
   to the early sign-off run, which CI runs on the placed design.
+
+4 Reset check of the routed netlist
+-----------------------------------
+
+``make reset-check-gates`` runs ``scripts/reset_x_gates.sh`` on the routed
+netlist, ``layout/final.v`` of the build unless ``RESET_NETLIST`` names
+another. The testbench applies the reset sequence and rule of the RTL check to
+the netlist, with the kit's cell models (the RVT models renamed for the LVT
+and SLVT cells), the project's SRAM and clock gate models, and the specify
+blocks left out. Every flop starts at X, and ``scan_en`` and ``scan_mode`` are
+held at 0. The record and playback open flags are held at 0 through the QN of
+their flops until the port reset arrives, as the RTL check holds the
+registers. The check exits non-zero when a control output is unknown, when a
+branch clock has an early or unknown edge, or when the simulation gives no
+result.
+
+On the netlist of layout run b8 the check fails, on ``scan_out`` alone. The
+outputs are listed in the following table.
+
+=============================== ==========================================
+Output                          Unknown cycles of 400 after reset (b8)
+=============================== ==========================================
+Handshake and APB outputs (12)  0
+``scan_out[10,11,13,14]``       400
+``scan_out[5]``                 until the status snapshot is first loaded
+Other ``scan_out`` bits         0
+=============================== ==========================================
+
+The output line of the run is ``RESET_X FAIL: control outputs unknown in 400
+of 400 cycles after reset, first at 115.440 ns: scan_out``. The scan stitch
+drives ``scan_out[n]`` straight from the QN of the last flop of chain n,
+through buffers. The RTL ties ``scan_out`` to 0, and the Dianthus-RSE
+interface specification, section 2, gives 0 in functional mode. The last flops
+of chains 10, 11, 13 and 14 (``u_playback.rdq_unit[23]``,
+``u_playback.rdq_unit[3]``, ``u_egress.g_port[0].fifo_data[5][113]`` and
+``u_egress.g_port[1].out_data[206]``) and of chain 5
+(``u_regs.snapshot[120]``) are data registers without reset, so the pins show
+their power-up state. This is not pessimism of the cell models. The same flops
+drive ``rdq_unit`` and ``egr1_tdata``, which are unknown in the RTL check too,
+and between flop and pin there are only buffers. Equivalence takes the scan
+outputs off both sides, so it does not see this. A copy of the b8 netlist with
+each ``scan_out`` bit gated by an AND2 with ``scan_mode`` passes the check,
+which shows that no other output depends on an unknown. The netlist itself
+has not been changed.
+
+Each bad input below is a copy of the b8 netlist with one change: the ``D``
+pin of ``u_core_reset.stage1`` moved to the tie-low net, the ``pb_tvalid``
+flop fed from its own QN through an inverter so that no reset reaches it, and
+the enable of the record branch gate moved to the tie-high net. Each failed,
+as the following table shows.
+
+==================== =====================================================================
+Bad input            Output
+==================== =====================================================================
+Core reset tied off  ``RESET_X FAIL: control outputs unknown in 400 of 400 cycles after
+                     reset, first at 115.440 ns: ing_tready egr0_tvalid egr0_tlast
+                     egr1_tvalid egr1_tlast cpl0_tready cpl1_tready rdq_valid pb_tvalid
+                     pb_tlast scan_out``
+pb_tvalid held       ``RESET_X FAIL: control outputs unknown in 400 of 400 cycles after
+                     reset, first at 115.440 ns: pb_tvalid scan_out``
+Record gate open     ``RESET_X FAIL: 93 branch clock edges before the reset reached the
+                     gates``
+Netlist missing      ``RESET_X FAIL: missing file .../none.v``
+==================== =====================================================================
+
+The whole check took 3 to 4 s of wall time and about 0.5 GB on the b8
+netlist. The simulation has no cell delays, so a race between clock branches
+of different depth is not seen. Only the power-up reset, with both resets at
+their minimum lengths, is run.

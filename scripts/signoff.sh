@@ -43,6 +43,7 @@ step clock make check-clock
 step idle_power make check-idle-power
 step scan make check-scan
 step reset make reset-check
+step reset_gates make reset-check-gates
 
 echo
 echo "$passed passed, $failed failed${failures:+:$failures}"
