@@ -276,3 +276,4 @@ FORCE:
 include checks.mk
 include measure.mk
 include scan.mk
+include views.mk
