@@ -544,9 +544,10 @@ egress        Both egress ports paused under full-rate ingest and released:   DR
               ingest must return to one beat a cycle, and both ports must
               carry units of one group together. Then slow random
               egress with full queues at every stripe opening, and one port
-              paused. Seed 77 is used because a port then comes free
-              with the round starting between drives 3 and 7 and only
-              those two waiting, which few seeds reach.
+              paused. Seed 77 is kept because its random part reaches the
+              round-mask state of section 9.2 by chance. The run ends with
+              the directed round-robin case of section 9.2, which reaches
+              that state at any seed.
 pb_stop       Playback stop with 16 tags outstanding, unit 1 half sent,       DR-6, R4
               later units complete and a request presented on ``rdq``:
               unit 1 completes with ``pb_tlast``, nothing later is sent,
@@ -567,40 +568,112 @@ head-of-line latency fails.
 9.2 Known misses
 ----------------
 
-Five mutants survive that no test at the pins can catch, as listed in the
-following table. The design is left as it is.
+The mutant check of the sign-off command leaves five survivors. Each of them
+was applied alone, with the sign-off command's own mutant selection, and the
+twelve runs were repeated with a trace of every output port at each
+``core_clk`` edge and of the APB outputs at each ``apb_clk`` edge. Monitors
+on the internal terms of each mutant were added in a copy of the RTL. These
+traces and monitors were made outside the repository and are not part of the
+bench. Four survivors gave the same trace as the RTL in every run, and the
+fifth changes only the cycle in which one drive becomes eligible for egress.
+None of them can be caught at the pins without demanding behaviour that the
+interface specification leaves free, so the design and the bench are left as
+they are. The survivors are listed in the following table.
 
 ================================== ==========================================
-Mutant                             Reason
+Mutant                             Effect at the pins and reason
 ================================== ==========================================
-``head_tag`` bit stuck in the      The tag stays marked live after its
-clear of ``live`` (one tag)        release, but it has all 16 beats by then
-                                   and no beat for it can be accepted or
-                                   queued, so nothing changes at the pins.
-``cpl_ready`` and ``in_valid``     The branch closes and ``PB_BUSY`` falls
-term stuck at 0 in ``pb_busy``     one cycle earlier after the last beat,
-                                   which the specification leaves free.
-``fifo_count == 0`` stuck at 1 in  Every beat in a port FIFO belongs to a
-the egress idle term               unit whose header and drive bit still
-                                   hold the port busy, so the term is
-                                   redundant.
-``start`` stuck at 0 in the clear  A start is taken only with every queue
-of a queue's pointers              idle, when head and tail are already
-                                   equal, and slot numbers are not seen at
-                                   the pins.
-Beat bit 2 inverted in a queue's   The unit is marked complete at beat 11,
-unit-complete term                 but the ingest write mask keeps the drive
-                                   out of the arbiter until after beat 15,
-                                   so the drive only becomes eligible two
-                                   cycles earlier, which is free.
+``start`` stuck at 0 in the clear  None. A recording starts only with every
+of the pointers of queue 12        queue idle, and then head equals tail and
+(head, tail, read beat)            the read beat is 0, which the monitor
+                                   confirmed at every start of every run. The
+                                   queue goes on from the slot where it
+                                   stopped, and slot numbers never reach a
+                                   port.
+``head_tag`` bit 0 stuck at 0 in   None. Tag 9 stays marked live from its
+the release clear of ``live``      release until its next request or the end
+(tag 9)                            of the playback. It has received all 16
+                                   beats by then, so no beat for it is
+                                   accepted, written to a bank or mapped in
+                                   that time. The monitor saw 115 releases of
+                                   tag 9 and no such access after any of
+                                   them.
+``|cpl_ready | |in_valid`` stuck   ``pb_busy`` falls one ``core_clk`` cycle
+at 0 in ``pb_busy``                earlier when a stray beat is accepted at
+                                   the edge where a stopped playback ends.
+                                   The beat is counted in ``CPL_STRAY`` at
+                                   the next edge either way, and the playback
+                                   clock branch then closes one edge sooner
+                                   with no register left to change. Only a
+                                   status snapshot taken in that one cycle
+                                   could differ. The Dianthus-RSE interface
+                                   specification ties the fall of
+                                   ``PB_BUSY`` to no cycle (sections 4.4 and
+                                   5.3), and rule 6 of section 10.3 does not
+                                   count the input register. The ``pb_stop``
+                                   run reaches the case once, with an
+                                   unchanged trace.
+``fifo_count == 0`` stuck at 1 in  None. A beat in a port FIFO always belongs
+the egress idle term               to a unit whose header is still counted
+                                   and whose drive bit is still set, so the
+                                   other terms already hold the port busy.
+                                   The monitor never saw the FIFO term
+                                   decide.
+Beat bit 2 inverted in the         The unit is marked complete at beat 11
+unit-complete term of queue 12     instead of 15. The ingest mask keeps the
+                                   drive out of the arbiter until ingest has
+                                   moved on, so no read can reach the
+                                   missing beats, and the drive becomes
+                                   eligible two cycles earlier. In the traces
+                                   the first unit of drive 12 starts two
+                                   cycles earlier, and later units of other
+                                   drives may then move in time, port or
+                                   order. Section 3.3 of the interface
+                                   specification leaves the port and the
+                                   order of units of different drives free
+                                   and gives no delay from ingest to egress.
 ================================== ==========================================
 
-One mutant in the egress arbiter (a round-mask bit stuck at 1, which lets a
-port read two queues at once) is caught only by the seed of the ``egress``
-run, 77, which was chosen by a sweep of seeds 1 to 400 in which seven caught
-it. The catch is therefore fragile. A directed case would hold one port
-inside a unit while the other serves two drives of one group with nothing
-else waiting; it has not been written.
+The first, second and fourth survivors are equivalent in every reachable
+state. The sign-off command's proof does not decide them within its time on
+the full design, so they are drawn and counted as survivors.
+
+The round-mask mutant (``round_mask[3]`` stuck at 1 in the term that places
+drive 7 ahead of drive 3) lets one port read two queues at once. It acts
+only when the last grant went to one of drives 3 to 6, drives 3 and 7 are
+ready, and no other drive that the round reaches before drive 3 is ready.
+Random traffic rarely builds that state. Before the directed case, seven of
+seeds 1 to 400 of the ``egress`` run caught the mutant, one of them seed 77.
+The ``egress`` run now ends with a directed case that builds the state at any
+seed, as follows.
+
+1. Drives 0 to 2 of a new recording are sent.
+2. The port that takes drive 3 is held after four beats, so that it cannot
+   finish its reads and stays granted.
+3. The other port sends the rest of stripe 0, its parity and stripe 1 up to
+   drive 2. The stripe 1 unit of drive 3 waits behind the held unit.
+4. Drives 4 and 5 of stripe 1 are written, and the second port is held
+   after the first beat of drive 5.
+5. Drive 6 is written and drive 7 half written, so that ingest masks drive 7.
+6. The first port is released until the last beat of its drive 3 unit. It
+   comes free before that beat and takes drive 6, the only ready drive. It
+   is held again after that beat, with most of drive 6 still unread.
+7. Drive 7 is completed and the second port is released.
+
+When the second port comes free, drives 3 and 7 are ready, every other drive
+is empty, sending or masked, and the round starts above drive 6. The case
+demands no order between the two drives. The mutant grants both to one port,
+which merges their beats, and the scoreboard finds the data of drive 7
+wrong. The case passed on the RTL and failed on the mutant at each of seeds 1
+to 20 of the ``egress`` run, built on the sign-off command's mutated design.
+The other round-mask mutant in the draw (a term stuck at 1 that lets drives 4
+and 8 block each other) is caught by the paused ports of the same run at
+each of those seeds.
+
+With the directed case in place, the bench, coverage and mutant checks of the
+sign-off command on the frozen RTL pass all twelve runs, cover 100% of lines
+and branches, and catch 27 of 30 mutants over all modules and 18 of 20 in
+control logic. The five misses are those of the table above.
 
 10 Playback protocol model
 ==========================

@@ -1446,6 +1446,148 @@ module rse_tb;
     egress0.ready_mode = READY_ALWAYS;
     record_stop();
     record_finish("egress");
+
+    round_mask_case(32'h000A_8000);
+  endtask
+
+  // Egress port holds
+  function automatic void hold_port(int port, int drive, int unsigned index, int unsigned beat);
+    if (port == 0) begin
+      egress0.held       = 0;
+      egress0.hold_drive = drive;
+      egress0.hold_index = index;
+      egress0.hold_beat  = beat;
+    end else begin
+      egress1.held       = 0;
+      egress1.hold_drive = drive;
+      egress1.hold_index = index;
+      egress1.hold_beat  = beat;
+    end
+  endfunction
+
+  function automatic bit port_held(int port);
+    return (port == 0) ? egress0.held : egress1.held;
+  endfunction
+
+  function automatic void release_port(int port);
+    if (port == 0) begin
+      egress0.ready_mode = READY_ALWAYS;
+    end else begin
+      egress1.ready_mode = READY_ALWAYS;
+    end
+  endfunction
+
+  task automatic wait_held(int port, string label);
+    int unsigned cycles;
+
+    cycles = 0;
+    while (!port_held(port)) begin
+      @(negedge core_clk);
+      if (++cycles > 2000) begin
+        fail($sformatf("%s: egr%0d never reached its hold point", label, port));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_egress_units(longint unsigned count, string label);
+    int unsigned cycles;
+
+    cycles = 0;
+    while (egress0.units + egress1.units < count) begin
+      @(negedge core_clk);
+      if (++cycles > 4000) begin
+        fail($sformatf("%s: %0d units sent on egress, %0d expected", label,
+                       egress0.units + egress1.units, count));
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  //  Directed round-robin case
+  // --------------------------------------------------------------------------
+
+  // Builds, with no port free, the state where drives 3 and 7 are ready and
+  // the round starts above drive 6, then frees one port. Both drives are
+  // ready there, so the order in which they leave is not checked.
+  task automatic round_mask_case(logic [31:0] base);
+    string           label;
+    longint unsigned start_units;
+    longint unsigned target;
+    int              first;
+    int              second;
+
+    label = "round-mask case";
+    if (drives != 16) begin
+      fail($sformatf("%s: written for 16 drives, the design has %0d", label, drives));
+      return;
+    end
+    egress0.ready_mode = READY_ALWAYS;
+    egress1.ready_mode = READY_ALWAYS;
+    ingest.gap_percent = 0;
+    start_units        = egress0.units + egress1.units;
+
+    // Drives 0 to 2 of stripe 0
+    target = ingest.offer(3 * UNIT_BEATS);
+    record_start(base);
+    wait_taken(target, label);
+    wait_egress_units(start_units + 3, label);
+
+    // Whichever port takes drive 3 is held after four beats
+    hold_port(0, 3, base, 4);
+    hold_port(1, 3, base, 4);
+    target = ingest.offer(UNIT_BEATS);
+    wait_taken(target, label);
+    first = -1;
+    for (int cycles = 0; cycles < 200 && first < 0; cycles++) begin
+      @(negedge core_clk);
+      if (port_held(0)) begin
+        first = 0;
+      end else if (port_held(1)) begin
+        first = 1;
+      end
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: no port took drive 3", label));
+      return;
+    end
+    second = 1 - first;
+    hold_port(second, -1, 0, 0);
+
+    // The other port sends stripe 0 with its parity and stripe 1 up to drive 2
+    target = ingest.offer(16 * UNIT_BEATS);
+    wait_taken(target, label);
+    wait_egress_units(start_units + 19, label);
+
+    // Drives 4 and 5 of stripe 1, held inside drive 5
+    hold_port(second, 5, base + 1, 1);
+    target = ingest.offer(2 * UNIT_BEATS);
+    wait_taken(target, label);
+    wait_held(second, label);
+
+    // Drive 6 complete, drive 7 half written
+    target = ingest.offer(UNIT_BEATS + UNIT_BEATS / 2);
+    wait_taken(target, label);
+    wait_core(20);
+
+    // The first port finishes drive 3, takes drive 6 and stops
+    hold_port(first, 3, base, 16);
+    release_port(first);
+    wait_held(first, label);
+
+    // Drive 7 completes, then the second port comes free
+    target = ingest.offer(UNIT_BEATS / 2);
+    wait_taken(target, label);
+    wait_core(20);
+    release_port(second);
+    wait_core(60);
+    $display("%s: egr%0d sent %0d units, now in drive %0d", label, second,
+             (second == 0) ? egress0.units : egress1.units, board.port_drive[second]);
+
+    release_port(first);
+    record_stop();
+    record_finish(label);
   endtask
 
   // --------------------------------------------------------------------------

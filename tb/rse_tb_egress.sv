@@ -28,10 +28,17 @@ module rse_tb_egress #(
   ready_mode_t     ready_mode    = READY_ALWAYS;
   int unsigned     ready_percent = 50;
 
+  // Ready falls for good once beat hold_beat (1 to 16) of the unit at
+  // hold_index of drive hold_drive has been transferred
+  int              hold_drive    = -1;
+  int unsigned     hold_index    = 0;
+  int unsigned     hold_beat     = 0;
+
   // Seen by the test
   longint unsigned beats         = 0;
   longint unsigned units         = 0;
   int unsigned     open_beats    = 0;
+  bit              held          = 0;
 
   unit_t           collected;
   int unsigned     unit_drive;
@@ -75,6 +82,11 @@ module rse_tb_egress #(
         collected[open_beats] = tdata;
         open_beats++;
         beats++;
+        if (hold_drive == int'(unit_drive) && hold_index == unit_index && hold_beat == open_beats) begin
+          ready_mode = READY_NEVER;
+          hold_drive = -1;
+          held       = 1;
+        end
         if (open_beats == UNIT_BEATS) begin
           board.egress_unit(PORT, unit_drive, unit_index, collected, upcoming);
           units++;
