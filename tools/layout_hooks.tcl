@@ -32,3 +32,11 @@ proc rebalance_routed_clock_tree {max_slew rules} {
     repair_clock_tree -max_slew $max_slew -no_timing \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Repairs only the ends that miss, for a change order on a routed design:
+# setup a few cells at a time, with the logic and the registers kept, and
+# hold only where it misses its margin, with no padding of ends that meet it.
+proc repair_misses {setup_margin hold_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells -skip_remap -copy_registers off
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
