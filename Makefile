@@ -276,4 +276,5 @@ FORCE:
 include checks.mk
 include measure.mk
 include scan.mk
+include eco.mk
 include views.mk

@@ -68,7 +68,7 @@ the plan.
      - A change-order budget placed after the locked entry never binds
      - high
      - Change-order limits included ahead of the locked limits.
-     - Early run of the change-order configuration on a 333 ps SDC (not built yet)
+     - Run se1 (runs/eco_rounds.rst): the change-order configuration's timing checks on the base layout and its 333 ps SDC fail ``sdc`` on the 1,114 ``egr`` and ``cpl`` ports that have a path, while slack passes
    * - DR-10
      - The locked cell ceiling is far above the plan
      - medium
