@@ -238,6 +238,29 @@ proc drive_port {name net} {
     }
 }
 
+# The interface holds every scan output low outside scan mode, as the RTL
+# ties them. A chain ends on a data register without reset, which would show
+# its power-up state on the port, so each output passes an AND gate with
+# scan_mode. Each scan input passes one too. Outside scan mode no chain's
+# first or last flop then reaches a port, so none of them is a port register
+# of the functional mode, whose clock arrival sign-off holds to the mean of
+# the others.
+proc scan_mode_gate {name net port_name} {
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_MODE_GATE)] ${name}_gate]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    set out [odb::dbNet_create $block ${name}_gated]
+    [$gate findITerm Y] connect $out
+    set port [[$block findBTerm $port_name] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - 2 * $::dbu)}]
+    set y [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - 2 * $::dbu)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $out
+}
+
 set record [open $::env(REPORT_DIR)/scan_chains.rpt w]
 puts $record [format "%-6s %-8s %7s  %s" chain clock flops "first / last"]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -246,17 +269,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {![llength $order]} {
         error "scan_stitch: chain $chain has no flops"
     }
-    set net [port_net "scan_in\[$chain\]"]
+    set net [scan_mode_gate scan_in_$chain [port_net "scan_in\[$chain\]"] "scan_in\[$chain\]"]
     foreach inst $order {
         [$inst findITerm SI] connect $net
         set net [output_net $inst]
     }
-    drive_port "scan_out\[$chain\]" $net
+    drive_port "scan_out\[$chain\]" [scan_mode_gate scan_out_$chain $net "scan_out\[$chain\]"]
     set clock [lindex [dict get $clock_of [lindex $order 0]] 0]
     puts $record [format "%-6d %-8s %7d  %s / %s" $chain $clock [llength $order] \
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $record
+global_connect
 
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)

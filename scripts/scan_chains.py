@@ -11,6 +11,7 @@ from collections import defaultdict, deque
 SCAN_FLOP = re.compile(r"^SDF([HL])x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+MODE_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 ASSIGN = "assign"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
@@ -110,7 +111,7 @@ class Netlist:
                     found.append(("flop", name, inverters, buffers))
                 elif depth < SEARCH_DEPTH and pin == "A":
                     inverting = bool(INVERTER.match(master))
-                    buffering = bool(BUFFER.match(master))
+                    buffering = bool(BUFFER.match(master)) or self.mode_gate(name)
                     if inverting or buffering or master == ASSIGN:
                         output = self.pins[name].get("Y")
                         if output and output not in seen:
@@ -118,6 +119,28 @@ class Netlist:
                             queue.append((output, inverters + inverting,
                                           buffers + buffering, depth + 1))
         return found
+
+    # An AND gate whose other input is scan_mode, through buffers and an even
+    # number of inverters, passes the chain in scan mode.
+    def mode_gate(self, name):
+        if not MODE_GATE.match(self.master[name]):
+            return False
+        net = self.pins[name].get("B")
+        inverters = 0
+        for _ in range(SEARCH_DEPTH):
+            if net == "scan_mode":
+                return inverters % 2 == 0
+            driver = self.driver.get(net)
+            if driver is None:
+                return False
+            source = driver[0]
+            master = self.master[source]
+            if INVERTER.match(master):
+                inverters += 1
+            elif not (BUFFER.match(master) or master == ASSIGN):
+                return False
+            net = self.pins[source].get("A")
+        return False
 
     # The port that clocks a flop, back through the clock tree and its gates.
     def clock_port(self, name):
