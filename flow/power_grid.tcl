@@ -74,12 +74,107 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAM supplies are M4 stripes across the macro. Upright M5 straps cross
 # them and reach the core grid's M6. The straps keep 2 um off both side
 # edges, so the M4 signal pins stay free whichever way the macro faces.
-define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE -halo 1.0
+# The grid has no halo. With one, the core's M5 straps stopped 1 um short of
+# each macro, and the rows in that band of every gap fed their cells along
+# the M2 rails alone, from the channels, which dropped 7% at the clock
+# buffers there.
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.0 -pitch 4.0 -offset 2.0 -number_of_straps 7
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+#  Gap straps
+# ----------------------------------------------------------------------------
+
+# A gap row takes its current through the core's M5 straps in the gap, one
+# pair every 5.4 um, and the channel rows beside each end of a gap feed the
+# tree buffers that the tree builder stacks there (3.1% of drop at those
+# places in runs b11 and b20). Each gap, and the channel for 8 um beside each
+# end of it, short of the next macro, and 6 um above and below, gets a second
+# pair of M5 straps midway between the core's pairs, with the same vias and
+# via patches down to the rails and up to the M6 pair.
+set regions {}
+foreach lower $sram_boxes {
+    foreach upper $sram_boxes {
+        set gap [expr {[$upper yMin] - [$lower yMax]}]
+        if {[$upper xMin] == [$lower xMin] && $gap > 0 && $gap < 6 * $dbu} {
+            set bottom [$lower yMax]
+            set top    [$upper yMin]
+            lappend regions [list [$lower xMin] $bottom [$lower xMax] $top]
+            set west [expr {[$lower xMin] - 8 * $dbu}]
+            set east [expr {[$lower xMax] + 8 * $dbu}]
+            foreach other $sram_boxes {
+                if {[$other yMax] <= $bottom - 6 * $dbu || [$other yMin] >= $top + 6 * $dbu} {
+                    continue
+                }
+                if {[$other xMax] <= [$lower xMin]} {
+                    set west [expr {max($west, [$other xMax] + $dbu)}]
+                }
+                if {[$other xMin] >= [$lower xMax]} {
+                    set east [expr {min($east, [$other xMin] - $dbu)}]
+                }
+            }
+            lappend regions [list $west [expr {$bottom - 6 * $dbu}] [$lower xMin] [expr {$top + 6 * $dbu}]]
+            lappend regions [list [$lower xMax] [expr {$bottom - 6 * $dbu}] $east [expr {$top + 6 * $dbu}]]
+        }
+    }
+}
+
+# Part of a box inside a region, both in x, or an empty list.
+proc clip {box region} {
+    lassign $box left bottom right top
+    lassign $region x0 y0 x1 y1
+    if {$left < $x0 || $right > $x1 || $top <= $y0 || $bottom >= $y1} {
+        return {}
+    }
+    list $left [expr {max($bottom, $y0)}] $right [expr {min($top, $y1)}]
+}
+
+set shift [expr {round(2.7 * $dbu)}]
+set added 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        set straps {}
+        set others {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                lappend straps $box
+            } elseif {[$box isVia] || [[$box getTechLayer] getName] in {M3 M4}} {
+                lappend others $box
+            }
+        }
+        foreach region $regions {
+            foreach strap $straps {
+                set piece [clip [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]] $region]
+                if {![llength $piece]} {
+                    continue
+                }
+                lassign $piece left bottom right top
+                if {![llength [clip [list [expr {$left + $shift}] $bottom [expr {$right + $shift}] $top] $region]]} {
+                    continue
+                }
+                odb::dbSBox_create $swire [$strap getTechLayer] [expr {$left + $shift}] $bottom [expr {$right + $shift}] $top STRIPE
+                foreach other $others {
+                    if {[$other xMin] < $left || [$other xMax] > $right || [$other yMin] < $bottom || [$other yMax] > $top} {
+                        continue
+                    }
+                    if {[$other isVia]} {
+                        odb::dbSBox_create $swire [$other getBlockVia] \
+                            [expr {([$other xMin] + [$other xMax]) / 2 + $shift}] [expr {([$other yMin] + [$other yMax]) / 2}] STRIPE
+                    } else {
+                        odb::dbSBox_create $swire [$other getTechLayer] [expr {[$other xMin] + $shift}] [$other yMin] \
+                            [expr {[$other xMax] + $shift}] [$other yMax] STRIPE
+                    }
+                }
+                incr added
+            }
+        }
+    }
+}
+puts "power_grid: $added M5 strap pieces added in and beside [expr {[llength $regions] / 3}] gaps"
 
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
