@@ -113,6 +113,16 @@ CLOCK_MAX_SLEW        ?= 40
 CLOCK_INSERTION_LIMIT := 380
 SRAM_CLOCK_LEAD       ?= 40
 HOLD_MARGIN           ?= 10
+BRANCH_LATENCY_TOLERANCE ?= 10
+BRANCH_DELAY_BUFFER   ?= BUFx4f_ASAP7_75t_SL
+
+# fixed trunk with one tap a region, a trial that stays off
+CLOCK_TRUNK           ?= 0
+CLOCK_TRUNK_BUFFER    ?= BUFx24_ASAP7_75t_SL
+CLOCK_TAP_BUFFER      ?= BUFx16f_ASAP7_75t_SL
+CLOCK_TAP_COLUMNS     ?= 4
+CLOCK_TAP_ROWS        ?= 4
+CLOCK_GATE_SPAN       ?= 24
 
 # routing and finish; the fakeram view has no layout, only its LEF abstract
 GROUTE_OVERFLOW_LIMIT ?= 0
@@ -121,9 +131,11 @@ FILL_CELLS            := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_AS
 GDS_ALLOW_EMPTY       := fakeram7_.*
 
 export CLOCK_MAX_SKEW CLOCK_MAX_SLEW CLOCK_INSERTION_LIMIT SRAM_CLOCK_LEAD HOLD_MARGIN
+export BRANCH_LATENCY_TOLERANCE BRANCH_DELAY_BUFFER CLOCK_TRUNK CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TAP_COLUMNS CLOCK_TAP_ROWS CLOCK_GATE_SPAN
 export GROUTE_OVERFLOW_LIMIT ROUTED_HOLD_MARGIN FILL_CELLS
 
-CLOCK_SETTINGS := $(CLOCK_MAX_SKEW) $(CLOCK_MAX_SLEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN)
+CLOCK_SETTINGS := $(CLOCK_MAX_SKEW) $(CLOCK_MAX_SLEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) \
+                  $(BRANCH_LATENCY_TOLERANCE) $(BRANCH_DELAY_BUFFER) $(CLOCK_TRUNK) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_COLUMNS) $(CLOCK_TAP_ROWS) $(CLOCK_GATE_SPAN)
 ROUTE_SETTINGS  = $(GROUTE_SETTINGS) $(GROUTE_OVERFLOW_LIMIT) $(HOLD_MARGIN)
 
 export LEAF_CLOCK_GATING CLOCK_GATE_CELL
@@ -197,11 +209,14 @@ $(eval $(call layout_stage,repair,$(B)/layout/scan_stitch.odb,$(PLACE_SETTINGS))
 $(eval $(call layout_stage,detail_place,$(B)/layout/repair.odb,$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,global_route,$(B)/layout/detail_place.odb,$(GROUTE_SETTINGS)))
 
+# Scripts that a stage sources beside its own
+SOURCED_clock_tree := flow/clock_trunk.tcl
+
 # $(call corner_stage,STAGE,INPUT,SETTINGS)
 # As layout_stage, for the stages that time the slow and fast corners.
 define corner_stage
 $(B)/stamps/$(1): $(2) FORCE | $(DIRS)
-	$$(call stamp,$(2) flow/$(1).tcl flow/corners.tcl flow/setup.tcl $(SDC_FUNC) tools/tools.mk $(LAYOUT_HOOKS),$$(COMMON_SETTINGS) $$(FAST_LIB_FILES) $(3))
+	$$(call stamp,$(2) flow/$(1).tcl $$(SOURCED_$(1)) flow/corners.tcl flow/setup.tcl $(SDC_FUNC) tools/tools.mk $(LAYOUT_HOOKS),$$(COMMON_SETTINGS) $$(FAST_LIB_FILES) $(3))
 
 $(B)/layout/$(1).odb: $(B)/stamps/$(1)
 	$$(call run_layout,flow/$(1).tcl,$(B)/logs/$(1).log,IN_DB=$(2) \

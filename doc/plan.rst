@@ -289,6 +289,20 @@ branch enables are registered, and the port reset opens the record and
 playback gates directly, so that the port registers behind them are cleared
 at the first edge of the reset from any power-up state.
 
+The tree builder balances each branch on its own, and the always-on branch,
+small and near the port, came out about 50 ps ahead of the other two. Delay
+buffers (BUFx4f) are put behind any branch gate whose registers arrive on
+average more than 10 ps ahead of the mean register, one at a time on
+placement estimates, so that the registers of all three branches share one
+mean arrival. Tree buffers keep 8 free sites on each side
+(section 8.4).
+
+A fixed trunk from the port to one tap in each of 4 by 4 regions, with the
+tree builder making only the trees below the taps, was tried in three forms
+and came out later than the tree builder's own tree (45 to 65 ps on the mean
+register). It stays in the flow behind ``CLOCK_TRUNK``, off by default, and
+the trials are recorded under runs/.
+
 6.3 Reset
 ---------
 
@@ -299,6 +313,24 @@ by a valid bit have no reset. The handshake registers of the ports are
 cleared one edge before the rest of the domain. The minimum lengths and the
 effect of each reset alone are given in the Dianthus-RSE interface
 specification, section 6.
+
+6.4 Scan
+--------
+
+Every flip-flop is a scan flop (SDFHx1), swapped in after the floorplan and
+stitched by location after the first placement into 16 chains: 15 on
+``core_clk`` in vertical stripes and one on ``apb_clk``. A chain runs down the
+west half of its stripe and back up the east half, so both of its ends lie
+near the scan pins on the north edge. No chain ends on the first stage of a
+synchronizer. The flops have only QN, so the chains invert at each stage.
+
+Each ``scan_in`` and ``scan_out`` passes an AND gate with ``scan_mode``. The
+interface holds ``scan_out`` at 0 outside scan mode, which the chain's last
+flop, a data register without reset, would not do, and outside scan mode no
+chain's first or last flop reaches a port. They are then not port registers
+of the functional mode, whose clock arrivals must lie within 5% of the
+period of the mean port register: the first flops of five chains are status
+snapshot registers on the always-on branch, and were up to 58 ps early.
 
 7 Memories
 ==========
@@ -440,6 +472,23 @@ checkerboard, 48 bumps in 8 rows and 6 columns centred on the die. Each bump
 has a 16 um pad on the M9 strap of its own net. The sign-off configuration
 gives each pad as points on the part of that strap that lies under it,
 written by ``scripts/bump_sources.py`` from the final DEF.
+
+The gaps between macro rows need care, because no strap above M4 can cross
+an SRAM except on M5 over its own supply pins, and a gap row reaches the mesh
+only through the core's M5 straps inside the gap and the M6 pair along its
+middle. The gaps are fed as follows.
+
+* The SRAM grid has no halo, so the core's M5 straps run over every row of
+  each gap and take each rail at every crossing. With a halo of 1 um the
+  straps stopped short, and the outer rows of each gap fed their cells along
+  the M2 rails from the channels, 33 um away (7.4% of drop in run s2).
+* Each gap has a second M5 pair midway between the core's pairs, with the
+  same via stacks down to the rails and up to the M6 pair, so that a gap row
+  meets a strap of each net every 2.7 um.
+* Tree buffers keep 8 free sites (0.43 um) on each side. The
+  tree builder had stacked up to eight tree buffers side by side where a
+  branch point fell at the mouth of a gap, and such a cluster was the worst
+  drop on both rails once the straps were fixed (3.1%).
 
 9 Verification
 ==============

@@ -29,6 +29,11 @@ proc output_net {inst} {
     return NULL
 }
 
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -159,6 +164,17 @@ foreach inst [$block getInsts] {
 puts "clock_tree: [dict size $sram_branch] SRAM clock pins held back"
 
 # ----------------------------------------------------------------------------
+#  Trunk
+# ----------------------------------------------------------------------------
+
+# With CLOCK_TRUNK set, a fixed trunk drives one tap in each region of the
+# core, and the tree builder makes only the trees below the taps.
+set tree_nets {}
+if {$::env(CLOCK_TRUNK)} {
+    source [file dirname [info script]]/clock_trunk.tcl
+}
+
+# ----------------------------------------------------------------------------
 #  Tree
 # ----------------------------------------------------------------------------
 
@@ -174,6 +190,7 @@ clock_tree_synthesis \
     -root_buf   $root_buffer \
     -buf_list   $tree_buffers \
     -apply_ndr  none \
+    {*}[expr {[llength $tree_nets] ? [list -clk_nets [get_nets $tree_nets]] : {}}] \
     {*}$::env(CLOCK_TREE_ARGS)
 
 # ----------------------------------------------------------------------------
@@ -241,6 +258,63 @@ detailed_placement
 puts "clock_tree: branch gates on core_clk, [llength [loads $port_net]] loads on the port net"
 
 # ----------------------------------------------------------------------------
+#  Branch latencies
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each branch on its own. The always-on branch is
+# small and near the clock entry, so its registers, among them the status
+# snapshot that the APB port reads, were clocked 58 ps ahead of the mean
+# port register (limit 37 ps). A branch whose mean arrival is more than
+# BRANCH_LATENCY_TOLERANCE ahead of the mean register gets delay buffers
+# behind its gate, one at a time.
+proc branch_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach current $nets {
+            foreach iterm [loads $current] {
+                set inst [$iterm getInst]
+                if {[is_sink $inst]} {
+                    lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+                } elseif {[output_net $inst] ne "NULL"} {
+                    lappend next [output_net $inst]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$sum / max([llength $pins], 1)}
+}
+
+estimate_parasitics -placement
+set all_registers [lmap pin [all_registers -rise_clock core_clk -clock_pins] {get_full_name $pin}]
+set overall [mean_arrival $all_registers]
+foreach gate $branch_gates {
+    set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
+    for {set added 0} {$added < 8} {incr added} {
+        set lead [expr {$overall - [mean_arrival $sinks]}]
+        if {$lead <= $::env(BRANCH_LATENCY_TOLERANCE)} {
+            break
+        }
+        insert_buffer -buffer_cell $::env(BRANCH_DELAY_BUFFER) -net [[[$gate findITerm GCLK] getNet] getName] \
+            -buffer_name clock_delay -net_name clock_delay
+        estimate_parasitics -placement
+    }
+    puts [format "clock_tree: %s mean %.1f ps against %.1f ps, %d delay buffers" [$gate getName] \
+        [mean_arrival $sinks] $overall $added]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 #  SRAM taps
 # ----------------------------------------------------------------------------
 
@@ -280,11 +354,6 @@ proc branch_buffers {net} {
         incr level
     }
     return $found
-}
-
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc late_arrival {pin} {
