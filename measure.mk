@@ -2,7 +2,7 @@
 #  measure.mk                      Own measurements of the final layout
 # ============================================================================
 
-.PHONY: measure check-slvt check-utilization check-clock check-idle-power check-bumps
+.PHONY: measure check-slvt check-utilization check-clock check-idle-power check-bumps check-route-margin
 
 # ----------------------------------------------------------------------------
 #  Inputs and settings
@@ -36,7 +36,7 @@ MEASURE_ENV := THREADS=$(MEASURE_THREADS) REPORT_DIR=$(B)/reports
 #  Checks
 # ----------------------------------------------------------------------------
 
-measure: check-slvt check-utilization check-clock check-idle-power check-bumps
+measure: check-slvt check-utilization check-clock check-idle-power check-bumps check-route-margin
 
 check-slvt: $(FINAL_DB)
 	@mkdir -p $(B)/logs $(B)/reports
@@ -73,3 +73,14 @@ check-idle-power: $(FINAL_DB)
 # The sign-off configuration's bump points must lie on this layout's straps.
 check-bumps: $(FINAL_DB)
 	python3 scripts/bump_sources.py $(B)/layout/final.def --check signoff/$(DESIGN).toml
+
+# Overflow of the tree stage's placement with a quarter of the tracks held
+# back, the room that the flow leaves for rerouting in a change order. It is
+# a figure for the run table, with no limit.
+ROUTE_MARGIN_ADJUSTMENT := 0.25
+
+check-route-margin: $(B)/layout/clock_tree.odb
+	@mkdir -p $(B)/logs $(B)/reports
+	$(call run_layout,scripts/route_margin.tcl,$(B)/logs/route_margin.log,$(MEASURE_ENV) \
+	  IN_DB=$(B)/layout/clock_tree.odb MARGIN_ADJUSTMENT=$(ROUTE_MARGIN_ADJUSTMENT))
+	@grep -h '^route_margin:' $(B)/logs/route_margin.log
