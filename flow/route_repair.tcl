@@ -9,6 +9,13 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# The AND gates on the scan ports keep scan_in off the chains outside scan
+# mode, so the functional constraints hide the paths from scan_in to the
+# first flops. With scan_mode free as well they get hold repair here, as the
+# shift mode needs (16.5 ps short at SS without it, run b26).
+unset_case_analysis [get_ports scan_mode]
+set_false_path -setup -from [get_ports scan_mode]
+
 set stage   [file rootname [file tail $::env(OUT_DB)]]
 set reports $::env(REPORT_DIR)
 set rules   $::env(PLATFORM_DIR)/rcx_patterns.rules

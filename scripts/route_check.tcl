@@ -52,6 +52,13 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# The AND gates on the scan ports keep scan_in off the chains outside scan
+# mode, so the functional constraints hide the paths from scan_in to the
+# first flops. They are timed with scan_mode free, as the routed repair
+# times them.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -setup -from [get_ports scan_mode]
+
 set core [$block getCoreArea]
 
 # ----------------------------------------------------------------------------

@@ -109,9 +109,9 @@ class Netlist:
                 master = self.master[name]
                 if SCAN_FLOP.match(master) and pin == "SI":
                     found.append(("flop", name, inverters, buffers))
-                elif depth < SEARCH_DEPTH and pin == "A":
+                elif depth < SEARCH_DEPTH and (pin == "A" or self.mode_gate(name, pin)):
                     inverting = bool(INVERTER.match(master))
-                    buffering = bool(BUFFER.match(master)) or self.mode_gate(name)
+                    buffering = bool(BUFFER.match(master)) or self.mode_gate(name, pin)
                     if inverting or buffering or master == ASSIGN:
                         output = self.pins[name].get("Y")
                         if output and output not in seen:
@@ -121,11 +121,12 @@ class Netlist:
         return found
 
     # An AND gate whose other input is scan_mode, through buffers and an even
-    # number of inverters, passes the chain in scan mode.
-    def mode_gate(self, name):
-        if not MODE_GATE.match(self.master[name]):
+    # number of inverters, passes the chain in scan mode. Timing repair may
+    # swap the gate's two inputs.
+    def mode_gate(self, name, pin):
+        if not MODE_GATE.match(self.master[name]) or pin not in ("A", "B"):
             return False
-        net = self.pins[name].get("B")
+        net = self.pins[name].get("B" if pin == "A" else "A")
         inverters = 0
         for _ in range(SEARCH_DEPTH):
             if net == "scan_mode":
