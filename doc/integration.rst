@@ -10,12 +10,19 @@ Dianthus-RSE integration notes
 =======
 
 Dianthus-RSE is delivered as one hardened block, top module ``rse``, in
-ASAP7. It holds 112,381 standard cells and 24 ``fakeram7_64x256`` SRAMs
-(run b8, commit ec3b433). Two revisions are delivered. The base goes into the
-first stepping. The change-order revision goes into the second stepping,
-where the playback bus leaves the west edge for the south edge and the
-egress and completion ports get a longer external delay. The clock tree,
+ASAP7. It holds 111,471 standard cells and 24 ``fakeram7_64x256`` SRAMs
+(run b26). Two revisions are delivered. The base (run b26) goes into the
+first stepping. The change-order revision (run e26) goes into the second
+stepping, where the playback bus leaves the west edge for the south edge and
+the egress and completion ports get a longer external delay. The clock tree,
 the SRAM placement and every other pin are the same in both.
+
+The routed repair stage of run b26 was run a second time after the first
+measurements of that run, to repair hold on the paths from ``scan_in`` to
+the first flops of the chains (section 6). It added 12 hold buffers, which
+took the block from 111,459 to 111,471 standard cells, and changed no clock
+cell. The insertion delay (section 4.2) was measured before that pass. The
+change-order revision and the views were made again after it.
 
 The outline is given in the following table. Coordinates in this document
 are in um from the south-west corner of the die.
@@ -39,8 +46,7 @@ straps (sections 3.3 and 8).
 2.1 Contents
 ------------
 
-``make views`` writes the views of the base and, once the change order's
-make include is in the checkout, of the revision. ``make views
+``make views`` writes the views of both revisions, and ``make views
 REVISION=base`` or ``REVISION=eco`` writes one of them. The views are
 written to ``build/views/REVISION`` and are not committed. They are listed
 in the following table, in which MODE is ``func`` or ``shift`` and CORNER is
@@ -100,35 +106,44 @@ covered. The corner differences come from the cell libraries alone.
 Each mode's SDC is written by the layout tool from the mode's constraints
 after the SS extraction has been read. The port budgets count from the mean
 clock arrival at the registers, so the written file gives every port delay
-against the register nearest that mean. In the base ``func`` mode these are
-``g_queue[10].u_queue.ram_wdata[4]$_DFFE_PP_`` for ``core_clk`` and
-``u_regs.pb_count[30]$_DFFE_PP_`` for ``apb_clk``. The written file keeps
-``set_driving_cell``.
+against the register nearest that mean. In both modes of the base these are
+``u_playback.bank_wdata[2][50]$_DFFE_PP_`` for ``core_clk`` and
+``u_regs.status_copy[20]$_DFFE_PP_`` for ``apb_clk``. The revision uses
+``u_playback.bank_wdata[2][33]$_DFFE_PP_`` for ``core_clk`` and the same
+register for ``apb_clk``. The written file keeps ``set_driving_cell``.
 
-2.5 Base views
---------------
+2.5 Views of runs b26 and e26
+-----------------------------
 
-``make views THREADS=8`` on the layout of run b8 wrote the base views in
-2 minutes 40 seconds, in 9 layout sessions of 4 threads each, and the check
-passed all 15 views. A second call did nothing and took 3.5 seconds. The
-views take 557 MB. The slack that each model session reported is given in
-the following table. It rests on the single extraction and on the SRAM's
-typical view (section 9), and the sign-off figures of run s2 remain the
-reference.
+``make views THREADS=8`` wrote the views of the base (run b26) and of the
+revision (run e26) in 2 minutes 59 seconds together, in 18 layout sessions of
+4 threads each, after the second repair pass of run b26, and the check
+passed all 15 views of each. The views take about 550 MB for each
+revision.
 
-====== ====== ================ ===============
-Mode   Corner Setup WNS (ps)   Hold WNS (ps)
-====== ====== ================ ===============
-func   SS     +19.0            +9.5
-func   TT     +130.1           +12.6
-func   FF     +172.0           +2.3
-shift  SS     +4,847.1         +9.5
-shift  TT     +5,234.1         +12.6
-shift  FF     +5,445.4         +2.3
-====== ====== ================ ===============
+The slack that each model session reported is given in the following table.
+It rests on the single extraction and on the SRAM's typical view (section 9).
+The sign-off figures of run s3 will be the reference once that run ends.
 
-The views of the change-order revision have not been written, because its
-database does not exist yet.
+====== ====== ============ ============ ============ ============
+Mode   Corner Base setup   Base hold    Revision     Revision
+              WNS (ps)     WNS (ps)     setup WNS    hold WNS
+                                        (ps)         (ps)
+====== ====== ============ ============ ============ ============
+func   SS     +23.1        +12.1        +24.2        +11.5
+func   TT     +134.4       +15.9        +101.2       +15.9
+func   FF     +177.1       +9.1         +141.9       +9.1
+shift  SS     +4,796.8     +12.1        +4,796.8     +11.5
+shift  TT     +5,198.3     +15.9        +5,198.3     +15.9
+shift  FF     +5,416.3     +9.1         +5,416.3     +9.1
+====== ====== ============ ============ ============ ============
+
+Before the second repair pass the shift mode missed hold by up to 24.1 ps
+(FF) on the paths from ``scan_in`` through the ``scan_mode`` gates to the
+first flops of chains 1 to 4. The functional constraints hold ``scan_mode``
+at 0, which blocks these paths at the gates, so no repair stage had seen
+them. The routed repair now times them with ``scan_mode`` free, and its 12
+hold buffers on them cleared the misses in both revisions.
 
 3 Pins
 ======
@@ -137,7 +152,7 @@ database does not exist yet.
 -----------------
 
 The pins of the base are listed by edge in the following table, from the
-final DEF of run b8. Positions run along the edge, in y on the west and east
+final DEF of run b26. Positions run along the edge, in y on the west and east
 edges and in x on the north edge. Pins on the west and east edges are on M4
 and M6, and pins on the north edge on M5 and M7. The south edge has no pin.
 
@@ -195,12 +210,29 @@ and 5.1.
 3.2 Change-order revision
 -------------------------
 
-In the revision, the 259 ``pb_*`` pins (``pb_tdata[255:0]``, ``pb_tvalid``,
-``pb_tlast`` and ``pb_tready``) stand on the west half of the south edge,
-between x = 0 and 123.282 um. Every other pin stays where the table of
-section 3.1 gives it. The positions of the moved pins are written to the
-revision's ``rse_pins.rpt`` by ``make views``. The revision database did not
-exist when this was written, so they are not given here.
+In the revision the 259 ``pb_*`` pins (``pb_tdata[255:0]``, ``pb_tvalid``,
+``pb_tlast`` and ``pb_tready``) stand on the south edge on M5, on every
+fourth track from the core's west edge, in the order that they had up the
+west edge, turned round the south-west corner. Every other pin stays where
+the table of section 3.1 gives it. The west and south edges of the revision
+are listed in the following table, from the final DEF of run e26. Positions
+run in y on the west edge and in x on the south edge.
+
+====== ======================================= ====== ===== =====================
+Edge   Ports                                   Dir    Bits  Position (um)
+====== ======================================= ====== ===== =====================
+west   ``core_clk``                            in     1     171.708 (M4)
+west   ``ing_tdata[255:0]``                    in     256   188.988 to 202.960
+west   ``ing_tvalid``                          in     1     283.856
+west   ``ing_tready``                          out    1     284.112
+west   ``ing_tlast``                           in     1     331.644
+south  ``pb_tready``                           in     1     2.172
+south  ``pb_tdata[255:0]``                     out    256   2.364 to 51.324
+south  ``pb_tlast``                            out    1     51.516
+south  ``pb_tvalid``                           out    1     51.708
+====== ======================================= ====== ===== =====================
+
+The same positions are written to ``rse_pins.rpt`` of each revision's views.
 
 3.3 Supply pins
 ---------------
@@ -237,32 +269,37 @@ apb_clk     north, x = 161.360, M7  10 ns       10 ns
 -------------------
 
 The insertion delay of ``core_clk`` from its pin to its 32,183 sinks (32,159
-register clock pins and 24 SRAM clock pins) is given in the following table. It was measured by ``make
-check-clock`` on the layout of run b8, on extracted routes with the 5%
-derates, one corner a session. Early and late are the arrivals that hold
-and setup use.
+register clock pins and 24 SRAM clock pins) is given in the following table.
+It was measured by ``make check-clock`` on the layout of run b26 before its
+second repair pass (section 1), on extracted routes with the 5% derates, one
+corner a session. Early and late are the arrivals that hold and setup use.
 
 ====== ============= ============= ============= ============= ===============
 Corner Early mean    Late lowest   Late mean     Late highest  Sinks over
        (ps)          (ps)          (ps)          (ps)          380 ps
 ====== ============= ============= ============= ============= ===============
-SS     289.2         262.9         339.1         391.7         305
-TT     224.8         196.5         261.7         311.4         0
-FF     190.4         160.6         220.8         270.3         0
+SS     287.6         280.1         337.5         394.4         637
+TT     224.2         217.6         261.2         309.6         0
+FF     190.5         184.6         221.2         267.4         0
 ====== ============= ============= ============= ============= ===============
 
-The SRAM clock pins arrive between 280.2 and 321.9 ps (late) at SS. The
+The SRAM clock pins arrive between 280.1 and 331.6 ps (late) at SS. The
 specification allows at most 380 ps, so that the block matches the
-top-level spine, and the SS figure misses it (section 11).
+top-level spine, and the SS figure misses it (section 11). The latest sinks
+at SS are egress and drive queue registers.
+
+The tree builder balances each of the three branches (record, playback and
+always-on) on its own. Delay buffers (BUFx4f) are then put behind any branch
+gate whose registers arrive more than 10 ps ahead of the mean register, so
+that all three branches share one mean arrival. In run b26 the clock tree
+stage put three behind the always-on gate and one behind the playback gate.
 
 The port budgets of section 7 count from the mean register arrival, midway
-between early and late, which these figures put at 314.2 ps at SS, 243.3 ps
-at TT and 205.6 ps at FF. The top's registers that face the block's ports
+between early and late, which these figures put at 312.6 ps at SS, 242.7 ps
+at TT and 205.9 ps at FF. The top's registers that face the block's ports
 must be clocked that much later than the ``core_clk`` pin, so that the
-budgets hold as written.
-The sign-off run s2 read 313.5 ps for the mean port register at SS. The
-insertion of ``apb_clk`` was not measured by the project. The timing models
-carry it.
+budgets hold as written. The insertion of ``apb_clk`` was not measured by
+the project. The timing models carry it.
 
 5 Resets
 ========
@@ -295,10 +332,19 @@ clocks. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``apb_clk``,
 both at 10 ns in the ``shift`` mode, with ``scan_en`` and ``scan_mode`` at 1.
 In the ``func`` mode both are 0. No capture mode is constrained.
 
-The chains of run b8 are given in the following table. Lengths are from the
-stitch stage, and the polarity from the shift simulation of ``make
-check-scan``, which flushed all 16 chains. An inverting chain delivers the
-complement of the bit shifted in.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each ``scan_in`` and
+each ``scan_out`` passes an AND gate with ``scan_mode``. In the ``func`` mode
+every ``scan_out`` pin is therefore 0, as the interface specification
+requires in section 2, and no chain's first or last flop is reached from a
+port, so none of them is a port register of that mode. ``scan_en`` and
+``scan_mode`` are held constant in each mode and are not timed as data, so
+the top must switch them only between modes.
+
+The chains of run b26 are given in the following table. Lengths and polarity
+are from the shift simulation of its routed netlist (``make check-scan``),
+which flushed all 16 chains in 2,659 cycles, and the lengths agree with the
+stitch report. An inverting chain delivers the complement of the bit
+shifted in.
 
 ====== ========== ======= ========== ====== ========== ======= ==========
 Chain  Clock      Flops   Inverting  Chain  Clock      Flops   Inverting
@@ -309,15 +355,9 @@ Chain  Clock      Flops   Inverting  Chain  Clock      Flops   Inverting
 3      core_clk   2,144   no         11     core_clk   2,144   no
 4      core_clk   2,144   no         12     core_clk   2,144   no
 5      core_clk   2,143   yes        13     core_clk   2,144   no
-6      core_clk   2,144   no         14     core_clk   2,144   no
-7      core_clk   2,144   no         15     apb_clk    269     yes
+6      core_clk   2,145   yes        14     core_clk   2,144   no
+7      core_clk   2,143   yes        15     apb_clk    269     yes
 ====== ========== ======= ========== ====== ========== ======= ==========
-
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Each ``scan_out``
-pin is driven from the last flop of its chain in both modes, so it toggles
-in the ``func`` mode. ``scan_en`` and ``scan_mode`` are held constant in
-each mode and are not timed as data, so the top must switch them only
-between modes.
 
 7 Port budgets
 ==============
@@ -348,8 +388,10 @@ Ports                                 Clock     Base ``func``  Revision       ``
 The ready inputs ``egr0_tready``, ``egr1_tready``, ``pb_tready`` and
 ``rdq_ready`` drive the load enable of their port's output register slice
 directly, and their budgets cover that load. Every other input goes straight
-to a register and every output comes straight from one. The base layout was
-not timed against the revision's 52% budgets.
+to a register and every output comes straight from one, apart from the
+``scan_mode`` gates of section 6. The base does not meet the revision's 52%
+budgets. On the layout of run b8 it missed them by up to 3.0 ps (at
+``cpl1_tready``), so it must not be used in the second stepping.
 
 8 Power
 =======
@@ -357,17 +399,25 @@ not timed against the revision's 52% budgets.
 8.1 Grid
 --------
 
-The upper layers of the power grid are given in the following table. Each
-layer carries a VDD and a VSS strap in every pitch.
+The straps of the power grid above the M1 and M2 rails are given in the
+following table. Each layer carries a VDD and a VSS strap in every pitch.
 
 ====== ========== ========= ==========
 Layer  Direction  Width     Pitch
 ====== ========== ========= ==========
+M5     vertical   0.12 um   5.4 um
 M6     horizontal 0.288 um  10.224 um
 M7     vertical   0.544 um  21.6 um
 M8     horizontal 2.0 um    10.8 um
 M9     vertical   2.0 um    10.8 um
 ====== ========== ========= ==========
+
+Over each SRAM, 7 M5 straps at 4 um take the SRAM's M4 supply pins up to M6.
+The SRAM grid has no halo, so the core's M5 straps run over every row of the
+4.32 um gaps between macro rows. Each gap, and the channel for 8 um beside
+each end of it, carries a second M5 pair midway between the core's pairs, so that a
+gap row meets a strap of each net every 2.7 um. The M6 pitch is a fifth of
+the macro row pitch, which puts an M6 pair along the middle of every gap.
 
 8.2 Bumps
 ---------
@@ -386,11 +436,21 @@ Rows (k)        VDD pads, x (um)             VSS pads, x (um)
 1, 3, 5, 7      51.36, 137.76, 224.16        5.16, 91.56, 177.96
 =============== ============================ ============================
 
-With this array the sign-off run s2 read a static drop of 7.41% on VDD and
-7.16% on VSS at SS, against 3%, at clock tree buffers in the gaps between
-the SRAM rows. The median cell pin dropped 1.08% on VDD. A top with another
-bump array or a finer one must compute the drop again. The whole drop limit
-belongs to this block, since it is one level.
+With this array, ``signoff run --only power,ir`` on run b25 read the static
+drop at SS given in the following table, against a limit of 3% on each
+rail. Run b25 has the grid and the cells of run b26 without the 12 hold
+buffers of its second repair pass. Sign-off run s3 on run b26 was in
+progress when this was written, and its figures will replace these.
+
+====== ========= ========= =============================================
+Rail   Worst     Median    Worst pin, at (um)
+====== ========= ========= =============================================
+VDD    2.76%     1.09%     leaf clock buffer, (58.91, 81.27)
+VSS    2.57%     0.84%     leaf clock buffer, (177.66, 182.52)
+====== ========= ========= =============================================
+
+A top with another bump array or a finer one must compute the drop again.
+The whole drop limit belongs to this block, since it is one level.
 
 9 Memories
 ==========
@@ -425,22 +485,33 @@ The block relies on the following rules at its ports:
 11 Open items
 =============
 
-The block is not signed off. The items still open are listed in the
-following table, with their figures and the run that gave them.
+The block is not signed off. Sign-off run s3 on run b26 was in progress when
+this was written. The items open as of run b26, before sign-off run s3, are
+listed in the following table, with their figures and the run that gave
+them.
 
-============================== ===================================== ======== =========================
-Item                           Figure                                Run      Limit
-============================== ===================================== ======== =========================
-Static drop, VDD               7.41% at SS                           s2       3%
-Static drop, VSS               7.16% at SS                           s2       3%
-Clock insertion                391.7 ps at SS, 305 sinks over        b8       380 ps
-Port skew at port registers    46.9 ps at SS, 39.5 ps at TT, led by  s2       5% of the period, 37.0 ps
-                               ``scan_out[5]``
-Surviving mutants              5 known misses, and one mutant        s2       bars met
-                               caught by one seed only
-Change-order revision          layout, sign-off and views not made
-Revision budgets on the base   52% not timed on the base layout
-============================== ===================================== ======== =========================
+=============================== ===================================== ========== =====================
+Item                            Figure                                Run        Limit
+=============================== ===================================== ========== =====================
+Clock insertion                 394.4 ps at SS, 637 sinks over        b26        380 ps
+Surviving mutants               27 of 30 and 18 of 20 caught, five    frozen RTL bars met
+                                survivors kept as known misses
+Revision sign-off               ``make eco-signoff`` not run          e26
+=============================== ===================================== ========== =====================
+
+The clock insertion moved between 390 and 415 ps at SS with the placement
+over runs b11 to b25, and every change to the tree tried so far made it
+later. The base's other misses of run s2 have since met their limits on
+run b25 and are no longer pending. The static drop is given in section 8.2.
+The clock arrivals of the port registers lay from 29.5 ps ahead of their
+mean to 31.8 ps behind it at SS, measured by the project's own script on
+extracted routes against the 37.0 ps (5% of the period) of the sign-off
+check. Sign-off run s3 is to confirm both on run b26.
+
+The revision was built, compared with the base, proved equivalent to the
+RTL by the flow's own step and measured (run e26), but its full sign-off was
+not run. Its flow timing gave +16.9 ps of setup at SS and +10.1 ps of hold
+at FF on extracted routes.
 
 Beyond these, the views themselves have the limits stated in sections 2.2,
 2.3 and 9. The SPEF files hold one nominal extraction under three names,

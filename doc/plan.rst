@@ -260,17 +260,24 @@ reset reaches every branch. Every gate has ``scan_en`` as its test enable.
 Synthesis may add one level of leaf gates on register enables, no deeper.
 
 The insertion delay from ``core_clk`` to any sink is at most 380 ps at SS,
-budgeted as shown in the following table.
+budgeted as shown in the following table beside the latest path of the
+routed layout of run b26 on extracted routes.
 
-===================================================== ===========
-Stage                                                 SS budget
-===================================================== ===========
-Port to root and trunk to the far corner (400 um)     190 ps
-Branch gate                                           30 ps
-Distribution to leaf gates and SRAM taps              70 ps
-Leaf gate and leaf net                                50 ps
-Margin for derate and imbalance                       40 ps
-===================================================== ===========
+===================================================== =========== ===============
+Stage                                                 SS budget   Run b26, latest
+===================================================== =========== ===============
+Port to root buffer                                   \-          38.3 ps
+Trunk to the far corner (400 um)                      190 ps      \-
+Branch gate                                           30 ps       25.1 ps
+Distribution to leaf gates and SRAM taps              70 ps       272.4 ps
+Leaf gate or last buffer, and leaf net                50 ps       58.6 ps
+Margin for derate and imbalance                       40 ps       \-
+Total                                                 380 ps      394.4 ps
+===================================================== =========== ===============
+
+The tree builder's distribution took eight levels, with detours where its
+branch points fell on SRAMs, so the trunk and distribution together used
+272 ps against 260 and the margin was gone (runs/clock_insertion.rst).
 
 Clock buffers and gates are SLVT on M5 to M7 with a non-default rule. The SRAM
 clock pins hang on their branch ahead of the register leaves, which gives the

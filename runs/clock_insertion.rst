@@ -119,3 +119,32 @@ static drop work moved the placement (runs/static_drop.rst). The clock
 insertion item therefore stays open with its best figure, its cause (the
 tree builder's detours around the macro array, and the placement noise of
 about 25 ps) and the attempts above.
+
+6 Final layout
+==============
+
+The latest sink of run b26, the layout of sign-off run s3, is
+``u_egress.g_port[1].group_data[0][200]`` at 394.4 ps at SS on extracted
+routes (309.6 ps at TT, 267.4 ps at FF, 637 sinks over 380 ps at SS). Its
+path is listed in the following table, as arrival at each cell's output.
+
+=========================================== ============= =========
+Cell                                        Place (um)    Arrival
+=========================================== ============= =========
+Root buffer, BUFx16f                        3.2, 171.2    38.3 ps
+Record branch gate, ICGx5                   3.0, 172.0    63.4 ps
+Tree level 0, BUFx12f                       12.2, 207.6   89.3 ps
+Tree level 2, BUFx6f                        98.1, 233.3   134.3 ps
+Tree level 3, BUFx12f                       133.6, 233.6  162.6 ps
+Tree level 4, BUFx6f                        77.1, 233.3   189.7 ps
+Tree level 5, BUFx12f                       79.6, 233.6   208.4 ps
+Tree level 6, BUFx6f                        76.5, 283.0   249.4 ps
+Tree level 7, BUFx8                         49.6, 233.3   301.9 ps
+Leaf buffer, BUFx16f                        76.5, 233.6   335.8 ps
+Second leaf buffer, BUFx12f                 79.3, 283.5   384.5 ps
+Register clock pin                                        394.4 ps
+=========================================== ============= =========
+
+The path runs east 95 um and back west 56 um at levels 2 to 4, and up and
+down between the gap at y = 233 um and the macro row above it three times
+below level 5, so about 80 ps of it is detour rather than distance.

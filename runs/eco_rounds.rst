@@ -265,7 +265,36 @@ frozen figures equal those of the comparison: 16 cells added, 9 moved, 44
 resized and none removed. It counts 984 nets with changed wires, because the
 router also moves neighbouring wires to make way.
 
-7 Not run
+7 Round on the closed base (run b26)
+-----------------------------------
+
+``make eco`` was run again on the base of run b26 (the layout of sign-off
+run s3), with the same scripts and settings, in 1 min 46 s at 8 threads
+(run e26). The figures are listed in the following table, from the stage
+reports in ``build/eco/reports`` and the comparison.
+
+========================= ==================== ====================
+Figure                    Global routes        Extracted routes
+========================= ==================== ====================
+Setup WNS at SS, before   -34.4 ps             +7.9 ps
+Setup WNS at SS, after    +15.0 ps             +16.9 ps
+Hold WNS at FF, after     +10.1 ps             +10.1 ps
+Cells added               12                   0
+Cells resized             83                   1
+Cells moved               15                   0
+Router violations         \-                   0
+========================= ==================== ====================
+
+The worst setup end is again ``clockgate$_67``, behind ``egr0_tready``, at
++16.9 ps. ``make eco-compare`` passed: 12 cells added and 15 moved, 27 of
+111,495 (0.02%), 84 resized, none removed, no SRAM and none of the 1,538
+other pins changed, and the 259 pb pins from 2.172 to 51.708 um on the south
+edge. ``make eco-equiv-check`` proved the revision's routed netlist equal to
+the RTL, the idle power of the revision is 4.43% of full load (limit 15%),
+its SLVT share 11.44%, and the four-state reset check of its routed netlist
+passed (``make reset-check-gates RESET_NETLIST=build/eco/final.v``).
+
+8 Not run
 ---------
 
 The whole sign-off of the revision (``make eco-signoff``) was not run, so
@@ -278,5 +307,8 @@ proved by the flow's own step alone. The base's known misses (static drop,
 port skew and clock insertion) apply to the revision unchanged, and
 ``signoff/pending`` has no rows for ``rse_eco`` yet. The scan shift
 simulation, the four-state reset check and the clock insertion measurement
-were not run on the revision, whose chains, resets and tree it does not
-change (sign-off's frozen check found the tree and the logic unchanged).
+were not run on the revision in rounds eco1 to eco3, whose chains, resets
+and tree it does not change (sign-off's frozen check found the tree and the
+logic unchanged). On run e26 the four-state reset check of the routed
+netlist was run and passed (section 7); the shift simulation and the clock
+insertion measurement were not run on the revision.

@@ -73,7 +73,27 @@ b5    934d7ec   wide M8 and M9 mesh                    +19.3    0      +10.1    
 b7    48c0d63   M6 straps across every row gap         +21.1    0      +10.1    0         0     406.7     55,808 (67.9%)
 b8    ec3b433   leaf gates at their registers          +19.0    0      +10.0    0         0     391.7     55,808 (67.9%)
 b9    \-        b8, no tree cells in the row gaps      +21.5    0      +10.1    0         0     434.5     55,808 (67.9%)
+b11   \-        SRAM grid without halo, scan_out gated +31.3    0      +10.1    0         0     392.5     \-
+b13   \-        b11, leaf gates split by 24 um         +13.9    0      +10.0    0         0     394.8     \-
+b14   \-        b13, sink clusters of 24 and 40 um     +19.2    0      +10.1    0         0     407.7     \-
+b15   \-        b13 without the rebalancing pass       +16.4    0      +10.1    0         0     397.0     \-
+b16   \-        b13, tree buffers at their loads       +21.5    0      +10.1    0         0     440.7     \-
+b17   \-        b11, clock cells out of the gaps       +22.4    0      +10.1    0         0     390.2     \-
+b18   \-        b17, held FIRM in the channels         +20.2    0      +10.1    0         0     398.8     \-
+b19   \-        b18, second M5 pair in the gaps        +25.5    0      +9.0     0         0     \-        \-
+b20   \-        b11, gap straps, branch delays         +24.1    0      +10.1    0         0     414.5     \-
+b21   \-        b19, moved cells 2 um apart            +11.3    0      +9.8     0         0     466.2     \-
+b23   \-        b20, scan_in gated, buffers padded     +10.5    0      +10.1    0         0     421.7     \-
+b24   \-        b23, only clustered buffers padded     +8.5     0      +8.7     0         0     \-        \-
+b25   \-        b20, scan_in gated, straps at gap ends +14.6    0      +10.0    0         0     394.4     \-
 ===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
+
+Runs b11 to b25 were trials of the static drop, port skew and clock
+insertion work on uncommitted files, each from the placement its change
+gave, and are recorded in runs/static_drop.rst, runs/port_skew.rst and
+runs/clock_insertion.rst. Their area was not recorded. The tree-stage trials
+of a fixed clock trunk (t1 to t3) stopped before routing and are in
+runs/clock_insertion.rst as well.
 
 Runs f1 and f2 timed f2's route before the routed repair stage existed, so
 their hold is before repair. Run f2 is the layout of the first sign-off run
