@@ -373,7 +373,32 @@ proc clock_of {iterm} {
     return $clock
 }
 
-# The scan inputs and ports that a net reaches, through repeaters.
+# An AND gate whose other input comes from scan_mode, through repeaters,
+# passes the chain in scan mode.
+proc mode_gate {iterm} {
+    set inst [$iterm getInst]
+    set pin  [[$iterm getMTerm] getName]
+    if {![string match AND2x* [[$inst getMaster] getName]] || $pin ni {A B}} {
+        return 0
+    }
+    set net [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "scan_mode"}]
+        }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [is_repeater [$driver getInst]]} {
+                set next [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
+# The scan inputs and ports that a net reaches, through repeaters and the
+# scan_mode gates.
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -394,7 +419,7 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             if {[is_scan $inst] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[is_repeater $inst]} {
+            } elseif {[is_repeater $inst] || [mode_gate $iterm]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend nets [$output getNet]
