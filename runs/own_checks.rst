@@ -10,20 +10,22 @@ Own measurement scripts
 
 The project's own scripts measure the targets that the sign-off command does
 not. ``make signoff`` runs them after the sign-off command. Their results on
-the layout of run b8 (commit ec3b433, rebuilt for sign-off run s2) are given
-in the following table.
+the layout of run b26 (commit a487498, sign-off run s3) are given in the
+following table.
 
 ====================== ============================= ============================================ ========
 Target                 Script                        Result                                       Verdict
 ====================== ============================= ============================================ ========
-SLVT share             ``scripts/slvt_share.tcl``    12,449 of 112,381 standard cells, 11.08%      pass
-Final utilization      ``scripts/utilization.tcl``   69.47% of the core (reported, no bar)         \-
-Clock insertion        ``scripts/clock_report.tcl``  391.7 ps at SS, 305 sinks over 380 ps         fail
-Idle power             ``scripts/idle_power.tcl``    2.775 of 64.958 mW at SS, 4.27%               pass
-Scan shift             ``scripts/scan_shift.sh``     16 chains of 269 to 2,148 flops flushed        pass
+SLVT share             ``scripts/slvt_share.tcl``    12,745 of 111,471 standard cells, 11.43%      pass
+Final utilization      ``scripts/utilization.tcl``   69.45% of the core (reported, no bar)         \-
+Clock insertion        ``scripts/clock_report.tcl``  394.4 ps at SS, 637 sinks over 380 ps         fail
+Idle power             ``scripts/idle_power.tcl``    2.920 of 65.698 mW at SS, 4.44%               pass
+Scan shift             ``scripts/scan_shift.sh``     16 chains flushed                             pass
 Reset, four states     ``scripts/reset_x.sh``        control outputs known for 400 cycles          pass
+Reset, routed netlist  ``scripts/reset_x_gates.sh``  control outputs known for 400 cycles          pass
 Bump points            ``scripts/bump_sources.py``   192 VDD and 192 VSS points on their straps    pass
-Routed layout (CI)     ``scripts/route_check.tcl``   macros, supplies, wiring, 0 violations, slack pass
+Route margin           ``scripts/route_margin.tcl``  10,271 tracks over at an adjustment of 0.25   \-
+Routed layout (CI)     ``scripts/route_check.tcl``   0 violations, slack against pending           pass
 ====================== ============================= ============================================ ========
 
 The floorplan's utilization (63.0%, within a point of the target) is held by
@@ -52,7 +54,16 @@ bump_sources           the DEF of another power grid (run b4)           ``bump_s
 bump_sources           a DEF without M9 straps                          ``bump_sources: FAIL ... has no upright M9 strap of VDD``
 route_check            one router violation, none pending               ``FAIL  1 router DRC violations, and signoff/pending lists none``
 route_check            missing parasitics                               ``FAIL  SPEF /nonexistent can't be read, so the checks can't run``
+route_margin           missing database                                 ``route_margin: FAIL no database /nonexistent.odb``
+drop_map               missing voltage files                            ``drop_map: FAIL missing /nonexistent/VDD.voltage.csv``
+scan_chains            the routed repair swapped a mode gate's inputs   ``13 core_clk 2144 record FAIL; trace: broken after ...``
+check_floorplan        the scan_mode gates, before the trace knew them   ``FAIL 16 chains from scan_in to scan_out ...: chain 0 breaks``
 ====================== ================================================ ==============================================================
+
+The last two rows were failures on real layouts (run b26 and the CI
+rehearsal of commit 3b8c121), each mended in the script that failed: the
+chain tracer and the floorplan check now pass an AND gate whose other input
+comes from ``scan_mode``, with either input order.
 
 3 Weaknesses
 ------------
@@ -64,7 +75,11 @@ route_check            missing parasitics                               ``FAIL  
 * The scan shift simulation has no delays, so it checks connection, length,
   order and polarity, not hold on the shift paths, which the shift mode's
   timing covers. Capture is not simulated.
-* The four-state reset check simulates the RTL, not the netlist.
+* The four-state reset check runs on the RTL and on the routed netlist
+  (section 4), both without cell delays.
+* The floorplan check follows the ``scan_mode`` gates without counting the
+  inverters on the way to ``scan_mode``; the shift simulation checks their
+  polarity.
 * The routed check leaves unconstrained endpoints and unmatched constraints
   to the early sign-off run, which CI runs on the placed design.
 
@@ -82,6 +97,11 @@ their flops until the port reset arrives, as the RTL check holds the
 registers. The check exits non-zero when a control output is unknown, when a
 branch clock has an early or unknown edge, or when the simulation gives no
 result.
+
+Since commit 34e6334 the scan stitch gates every ``scan_out`` with
+``scan_mode``, and the check passes on the routed netlists of runs b26 (the
+base of sign-off run s3) and e26 (the change-order revision). It first
+failed on the netlist of run b8, as follows.
 
 On the netlist of layout run b8 the check fails, on ``scan_out`` alone. The
 outputs are listed in the following table.

@@ -86,6 +86,7 @@ b21   \-        b19, moved cells 2 um apart            +11.3    0      +9.8     
 b23   \-        b20, scan_in gated, buffers padded     +10.5    0      +10.1    0         0     421.7     \-
 b24   \-        b23, only clustered buffers padded     +8.5     0      +8.7     0         0     \-        \-
 b25   \-        b20, scan_in gated, straps at gap ends +14.6    0      +10.0    0         0     394.4     \-
+b26   a487498   b25, scan-in hold repair (sign-off s3) +14.6    0      +10.0    0         0     394.4     19,709 (69.45%)
 ===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
 
 Runs b11 to b25 were trials of the static drop, port skew and clock
@@ -94,6 +95,14 @@ gave, and are recorded in runs/static_drop.rst, runs/port_skew.rst and
 runs/clock_insertion.rst. Their area was not recorded. The tree-stage trials
 of a fixed clock trunk (t1 to t3) stopped before routing and are in
 runs/clock_insertion.rst as well.
+
+Run b26 is the layout of sign-off run s3 (SIGNOFF PASS, runs/signoff_third.rst),
+built from an empty folder on commit a487498. Its overflow is 10,271 tracks
+with a quarter of every layer held back (``make check-route-margin``),
+against 8,305 for run f1, the margin left for the change order's rerouting.
+Its routed repair times the scan-in paths with ``scan_mode`` free, so the
+flow's own worst setup end (+7.1 ps) is a scan output that only the shift
+mode uses; the functional worst is +14.6 ps.
 
 Runs f1 and f2 timed f2's route before the routed repair stage existed, so
 their hold is before repair. Run f2 is the layout of the first sign-off run

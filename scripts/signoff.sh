@@ -45,6 +45,17 @@ step scan make check-scan
 step reset make reset-check
 step reset_gates make reset-check-gates
 
+# The change-order revision on this base, its checks and its own sign-off,
+# then the hand-off views of both revisions
+step eco make eco
+step eco_compare make eco-compare
+step eco_equiv make eco-equiv-check
+step eco_measure make eco-measure
+step eco_reset make reset-check-gates RESET_NETLIST="$build/eco/final.v" RESET_X_DIR="$build/eco/reset_x"
+step eco_signoff make eco-signoff
+grep -E "^SIGNOFF " "$log_dir/eco_signoff.log" | tail -1
+step views make views
+
 echo
 echo "$passed passed, $failed failed${failures:+:$failures}"
 [ "$failed" -eq 0 ]
