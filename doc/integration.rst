@@ -123,7 +123,8 @@ revision.
 
 The slack that each model session reported is given in the following table.
 It rests on the single extraction and on the SRAM's typical view (section 9).
-The sign-off figures of run s3 will be the reference once that run ends.
+The sign-off figures of run s3 (setup +16.2 ps, hold +7.3 ps) are the
+reference.
 
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    Revision     Revision
@@ -436,11 +437,11 @@ Rows (k)        VDD pads, x (um)             VSS pads, x (um)
 1, 3, 5, 7      51.36, 137.76, 224.16        5.16, 91.56, 177.96
 =============== ============================ ============================
 
-With this array, ``signoff run --only power,ir`` on run b25 read the static
-drop at SS given in the following table, against a limit of 3% on each
-rail. Run b25 has the grid and the cells of run b26 without the 12 hold
-buffers of its second repair pass. Sign-off run s3 on run b26 was in
-progress when this was written, and its figures will replace these.
+With this array, sign-off run s3 on run b26 read the static drop at SS given
+in the following table, against a limit of 3% on each rail. The run
+``signoff run --only power,ir`` on run b25, which has the grid and the cells
+of run b26 without the 12 hold buffers of its second repair pass, read the
+same figures.
 
 ====== ========= ========= =============================================
 Rail   Worst     Median    Worst pin, at (um)
@@ -485,10 +486,10 @@ The block relies on the following rules at its ports:
 11 Open items
 =============
 
-The block is not signed off. Sign-off run s3 on run b26 was in progress when
-this was written. The items open as of run b26, before sign-off run s3, are
-listed in the following table, with their figures and the run that gave
-them.
+Sign-off run s3 on run b26 passed all 28 checks of the sign-off command.
+The block is not signed off against the statement of work as a whole,
+because the items in the following table are open, with their figures and
+the run that gave them.
 
 =============================== ===================================== ========== =====================
 Item                            Figure                                Run        Limit
@@ -501,12 +502,8 @@ Revision sign-off               ``make eco-signoff`` not run          e26
 
 The clock insertion moved between 390 and 415 ps at SS with the placement
 over runs b11 to b25, and every change to the tree tried so far made it
-later. The base's other misses of run s2 have since met their limits on
-run b25 and are no longer pending. The static drop is given in section 8.2.
-The clock arrivals of the port registers lay from 29.5 ps ahead of their
-mean to 31.8 ps behind it at SS, measured by the project's own script on
-extracted routes against the 37.0 ps (5% of the period) of the sign-off
-check. Sign-off run s3 is to confirm both on run b26.
+later. The base's other misses of run s2, the static drop and the port
+skew, passed in sign-off run s3 (section 8.2 for the drop).
 
 The revision was built, compared with the base, proved equivalent to the
 RTL by the flow's own step and measured (run e26), but its full sign-off was
