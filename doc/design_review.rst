@@ -83,7 +83,7 @@ the plan.
      - Clock insertion misses 380 ps with RVT clock cells
      - medium
      - Clock entry at the west middle, SLVT clock cells on M5 to M7, one leaf gate level.
-     - ``make check-clock`` on the routed layout at SS, TT and FF; still missed at SS by about 12 ps (runs/first_route.rst, signoff/pending)
+     - ``make check-clock`` on the routed layout at SS, TT and FF; still missed at SS by 14.4 ps in run b26 (394.4 ps) after the trunk and tree trials of runs/clock_insertion.rst (signoff/pending)
    * - R1
      - A stripe opens while its parity drive is full, and a unit or descriptor is lost
      - high

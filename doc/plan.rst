@@ -301,8 +301,7 @@ small and near the port, came out about 50 ps ahead of the other two. Delay
 buffers (BUFx4f) are put behind any branch gate whose registers arrive on
 average more than 10 ps ahead of the mean register, one at a time on
 placement estimates, so that the registers of all three branches share one
-mean arrival. Tree buffers keep 8 free sites on each side
-(section 8.4).
+mean arrival.
 
 A fixed trunk from the port to one tap in each of 4 by 4 regions, with the
 tree builder making only the trees below the taps, was tried in three forms
@@ -492,10 +491,15 @@ middle. The gaps are fed as follows.
 * Each gap has a second M5 pair midway between the core's pairs, with the
   same via stacks down to the rails and up to the M6 pair, so that a gap row
   meets a strap of each net every 2.7 um.
-* Tree buffers keep 8 free sites (0.43 um) on each side. The
-  tree builder had stacked up to eight tree buffers side by side where a
-  branch point fell at the mouth of a gap, and such a cluster was the worst
-  drop on both rails once the straps were fixed (3.1%).
+* The channel beside each end of a gap, for 8 um and short of the next
+  macro, and 6 um above and below the gap, has the same second M5 pair. The
+  tree builder stacks up to eight tree buffers side by side where a branch
+  point falls at the mouth of a gap, and such a stack was the worst drop on
+  both rails once the gap itself was fed (3.1%). Spreading the tree buffers
+  instead passed the drop but moved the clock arrivals by up to 50 ps.
+
+With these straps sign-off run s3 read 2.76% (VDD) and 2.57% (VSS) at SS
+(runs/static_drop.rst).
 
 9 Verification
 ==============
