@@ -292,7 +292,8 @@ other pins changed, and the 259 pb pins from 2.172 to 51.708 um on the south
 edge. ``make eco-equiv-check`` proved the revision's routed netlist equal to
 the RTL, the idle power of the revision is 4.43% of full load (limit 15%),
 its SLVT share 11.44%, and the four-state reset check of its routed netlist
-passed (``make reset-check-gates RESET_NETLIST=build/eco/final.v``).
+passed (``make reset-check-gates RESET_NETLIST=build/eco/final.v``). The
+revision is drawn in images/routed_e26.png.
 
 8 Not run
 ---------

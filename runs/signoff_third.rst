@@ -62,6 +62,10 @@ The checks ended as follows, in the order in which they finished.
   N/A   faults       no [[fault]] is listed for this run
   N/A   record       19 figures were written to runs/signoff.csv, not compared
 
+The layout that run s3 signed is drawn in images/routed_b26.png by ``make
+gds``, and the change-order revision built on it (run e26) in
+images/routed_e26.png.
+
 2 Misses of run s2
 ------------------
 

@@ -10,7 +10,10 @@ the first stepping, and a change-order revision for the second, which moves
 the playback pins to the south edge and gives the egress and completion
 ports 52% of the period in external delay.
 
-![Routed layout](runs/images/routed.png)
+![Routed layout of run b26](runs/images/routed_b26.png)
+
+The change-order revision (run e26) is drawn in `runs/images/routed_e26.png`,
+and the static drop of sign-off run s3 in `runs/images/drop_s3.png`.
 
 ## Status
 
