@@ -101,7 +101,7 @@ partial runs se1 to se3 on the earlier base b8 are in `runs/eco_rounds.rst`.
 | Idle power | 15% of full load | 4.43% at SS | e26, `make eco-measure` |
 | SLVT share | 35% of instances | 11.44% | e26, `make eco-measure` |
 | Reset, four states, routed netlist | no unknown control output | pass | e26 |
-| Budgets bind (review DR-9) | 52% entries fail the base SDC | fail as expected | se1 |
+| Budgets bind (review DR-9) | 52% entries fail the base SDC | fail as expected | se1 (base b8, revision files of commit b8108de) |
 
 ## Documents
 
