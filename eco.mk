@@ -2,7 +2,7 @@
 #  eco.mk                          Change-order revision of the rse block
 # ============================================================================
 
-.PHONY: eco eco-compare eco-equiv-check eco-measure eco-idle-power eco-slvt eco-signoff
+.PHONY: eco eco-compare eco-equiv-check eco-measure eco-idle-power eco-slvt eco-utilization eco-clock eco-signoff
 
 # ----------------------------------------------------------------------------
 #  Inputs and settings
@@ -103,7 +103,7 @@ eco-equiv-check: $(ECO)/repair.odb
 ECO_ACTIVITY    := $(ECO)/activity
 ECO_MEASURE_ENV := THREADS=$(MEASURE_THREADS) REPORT_DIR=$(ECO)/reports
 
-eco-measure: eco-idle-power eco-slvt
+eco-measure: eco-idle-power eco-slvt eco-utilization
 
 # As check-idle-power, on the revision's netlist, wires and constraints
 eco-idle-power: $(ECO)/final.odb | $(ECO_DIRS)
@@ -121,6 +121,21 @@ eco-slvt: $(ECO)/final.odb | $(ECO_DIRS)
 	$(call run_layout,scripts/slvt_share.tcl,$(ECO)/logs/slvt_share.log,$(ECO_MEASURE_ENV) \
 	  IN_DB=$(ECO)/final.odb SLVT_SHARE_LIMIT=$(SLVT_SHARE_LIMIT))
 	@grep -h '^slvt_share:' $(ECO)/logs/slvt_share.log
+
+eco-utilization: $(ECO)/final.odb | $(ECO_DIRS)
+	$(call run_layout,scripts/utilization.tcl,$(ECO)/logs/utilization.log,$(ECO_MEASURE_ENV) IN_DB=$(ECO)/final.odb)
+	@grep -h '^utilization:' $(ECO)/logs/utilization.log
+
+# As check-clock. The revision keeps the base's tree, so this shows what the
+# rerouted neighbours of the tree's wires did to its arrivals. It is a step
+# of its own, since it fails while the base's insertion misses.
+eco-clock: $(ECO)/final.odb | $(ECO_DIRS)
+	@failed=""; for corner in $(CLOCK_CORNERS); do \
+	  ( $(call run_layout,scripts/clock_report.tcl,$(ECO)/logs/clock_report_$$corner.log,$(ECO_MEASURE_ENV) \
+	    IN_DB=$(ECO)/final.odb SDC_FUNC=$(ECO_SDC) CLOCK_CORNER=$$corner CLOCK_PARASITICS=$(ECO)/repair.spef) ) \
+	    || failed="$$failed $$corner"; \
+	  grep -h '^clock_report:' $(ECO)/logs/clock_report_$$corner.log; \
+	done; test -z "$$failed"
 
 # ----------------------------------------------------------------------------
 #  Sign-off of the revision
