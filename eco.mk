@@ -2,7 +2,7 @@
 #  eco.mk                          Change-order revision of the rse block
 # ============================================================================
 
-.PHONY: eco eco-compare eco-equiv-check eco-measure eco-idle-power eco-slvt eco-utilization eco-clock eco-signoff
+.PHONY: eco eco-compare eco-equiv-check eco-measure eco-idle-power eco-slvt eco-utilization eco-clock eco-scan eco-signoff
 
 # ----------------------------------------------------------------------------
 #  Inputs and settings
@@ -125,6 +125,12 @@ eco-slvt: $(ECO)/final.odb | $(ECO_DIRS)
 eco-utilization: $(ECO)/final.odb | $(ECO_DIRS)
 	$(call run_layout,scripts/utilization.tcl,$(ECO)/logs/utilization.log,$(ECO_MEASURE_ENV) IN_DB=$(ECO)/final.odb)
 	@grep -h '^utilization:' $(ECO)/logs/utilization.log
+
+# As check-scan, on the revision's netlist. The revision adds no flop and
+# keeps the base's chains, so the base's chain record stands.
+eco-scan: $(ECO)/final.odb | $(ECO_DIRS)
+	SCAN_DIR=$(ECO)/scan scripts/scan_shift.sh --netlist $(ECO)/final.v \
+	  --record $(B)/reports/scan_chains.rpt
 
 # As check-clock. The revision keeps the base's tree, so this shows what the
 # rerouted neighbours of the tree's wires did to its arrivals. It is a step

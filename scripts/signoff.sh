@@ -52,6 +52,7 @@ step eco_compare make eco-compare
 step eco_equiv make eco-equiv-check
 step eco_measure make eco-measure
 step eco_clock make eco-clock
+step eco_scan make eco-scan
 step eco_reset make reset-check-gates RESET_NETLIST="$build/eco/final.v" RESET_X_DIR="$build/eco/reset_x"
 step eco_signoff make eco-signoff
 grep -E "^SIGNOFF " "$log_dir/eco_signoff.log" | tail -1

@@ -133,7 +133,7 @@ models, the four tools listed in `tools/README.rst`, and the sign-off command
 | `make check-scan` | shift simulation through all 16 scan chains |
 | `make reset-check`, `make reset-check-gates` | four-state reset simulation of the RTL and of the routed netlist |
 | `make eco` | the change-order revision from the base's routed database, to GDS |
-| `make eco-compare`, `make eco-equiv-check`, `make eco-measure`, `make eco-clock` | layout comparison, equivalence, own measurements (idle power, SLVT share, utilization) and clock insertion of the revision |
+| `make eco-compare`, `make eco-equiv-check`, `make eco-measure`, `make eco-clock`, `make eco-scan` | layout comparison, equivalence, own measurements (idle power, SLVT share, utilization), clock insertion and scan shift of the revision |
 | `make eco-signoff` | the sign-off command on the revision |
 | `make views` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of both revisions |
 | `make model` | Murphi models of the playback protocol (outside CI, about 5 minutes) |
