@@ -2,7 +2,7 @@
 #  eco.mk                          Change-order revision of the rse block
 # ============================================================================
 
-.PHONY: eco eco-compare eco-equiv-check eco-measure eco-idle-power eco-slvt eco-utilization eco-clock eco-scan eco-signoff
+.PHONY: eco eco-compare eco-equiv-check eco-measure eco-idle-power eco-slvt eco-utilization eco-bumps eco-clock eco-scan eco-signoff
 
 # ----------------------------------------------------------------------------
 #  Inputs and settings
@@ -103,7 +103,7 @@ eco-equiv-check: $(ECO)/repair.odb
 ECO_ACTIVITY    := $(ECO)/activity
 ECO_MEASURE_ENV := THREADS=$(MEASURE_THREADS) REPORT_DIR=$(ECO)/reports
 
-eco-measure: eco-idle-power eco-slvt eco-utilization
+eco-measure: eco-idle-power eco-slvt eco-utilization eco-bumps
 
 # As check-idle-power, on the revision's netlist, wires and constraints
 eco-idle-power: $(ECO)/final.odb | $(ECO_DIRS)
@@ -125,6 +125,11 @@ eco-slvt: $(ECO)/final.odb | $(ECO_DIRS)
 eco-utilization: $(ECO)/final.odb | $(ECO_DIRS)
 	$(call run_layout,scripts/utilization.tcl,$(ECO)/logs/utilization.log,$(ECO_MEASURE_ENV) IN_DB=$(ECO)/final.odb)
 	@grep -h '^utilization:' $(ECO)/logs/utilization.log
+
+# The revision's sign-off configuration must feed its grid at bump points
+# that lie on the revision's straps.
+eco-bumps: $(ECO)/final.odb
+	python3 scripts/bump_sources.py $(ECO)/final.def --check $(ECO_SIGNOFF_CONFIG)
 
 # As check-scan, on the revision's netlist. The revision adds no flop and
 # keeps the base's chains, so the base's chain record stands.
