@@ -21,8 +21,13 @@ The routed repair stage of run b26 was run a second time after the first
 measurements of that run, to repair hold on the paths from ``scan_in`` to
 the first flops of the chains (section 6). It added 12 hold buffers, which
 took the block from 111,459 to 111,471 standard cells, and changed no clock
-cell. The insertion delay (section 4.2) was measured before that pass. The
-change-order revision and the views were made again after it.
+cell. The change-order revision and the views were made again after it.
+
+Release 1.0 was built by one ``make signoff`` from a clean clone of commit
+adfb744 (runs b27 and e27). Its final DEFs are those of runs b26 and e26
+byte for byte, so every figure of this document that names run b26 or e26
+describes the released layouts. The sign-off command passed both: run s4 on
+the base and run se4 on the revision (section 11).
 
 The outline is given in the following table. Coordinates in this document
 are in um from the south-west corner of the die.
@@ -112,19 +117,21 @@ against the register nearest that mean. In both modes of the base these are
 ``u_playback.bank_wdata[2][33]$_DFFE_PP_`` for ``core_clk`` and the same
 register for ``apb_clk``. The written file keeps ``set_driving_cell``.
 
-2.5 Views of runs b26 and e26
------------------------------
+2.5 Views of runs b26 and e26, and of the release
+-------------------------------------------------
 
 ``make views THREADS=8`` wrote the views of the base (run b26) and of the
 revision (run e26) in 2 minutes 59 seconds together, in 18 layout sessions of
 4 threads each, after the second repair pass of run b26, and the check
 passed all 15 views of each. The views take about 550 MB for each
-revision.
+revision. In the release run (runs b27 and e27) ``make views`` took 157 s,
+the check passed all 15 views of each revision again, and every model
+session reported the same slack.
 
 The slack that each model session reported is given in the following table.
 It rests on the single extraction and on the SRAM's typical view (section 9).
-The sign-off figures of run s3 (setup +16.2 ps, hold +7.3 ps) are the
-reference.
+The sign-off figures are the reference: setup +16.2 ps and hold +7.3 ps for
+the base (runs s3 and s4), +12.8 ps and +7.6 ps for the revision (run se4).
 
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    Revision     Revision
@@ -273,7 +280,9 @@ The insertion delay of ``core_clk`` from its pin to its 32,183 sinks (32,159
 register clock pins and 24 SRAM clock pins) is given in the following table.
 It was measured by ``make check-clock`` on the layout of run b26 before its
 second repair pass (section 1), on extracted routes with the 5% derates, one
-corner a session. Early and late are the arrivals that hold and setup use.
+corner a session, and the release run measured the same figures on the
+final layout (run b27). The revision keeps the tree, and ``make eco-clock``
+read 394.4 ps at SS, 309.8 ps at TT and 267.6 ps at FF on it (run e27). Early and late are the arrivals that hold and setup use.
 
 ====== ============= ============= ============= ============= ===============
 Corner Early mean    Late lowest   Late mean     Late highest  Sinks over
@@ -486,18 +495,23 @@ The block relies on the following rules at its ports:
 11 Open items
 =============
 
-Sign-off run s3 on run b26 passed all 28 checks of the sign-off command.
-The block is not signed off against the statement of work as a whole,
-because the items in the following table are open, with their figures and
-the run that gave them.
+Sign-off run s4 on the base (run b27) passed all 27 checks that apply in a
+clean clone, and run s3 on the same layout all 28 with the lock check.
+Sign-off run se4 on the revision (run e27) passed all 28 checks that apply,
+the frozen tree, outline, pins and logic and the goal on changed instances
+(27 of at most 3,372) among them (runs/signoff_release.rst). Release 1.0 is
+marked with the items in the following table open, with their figures and
+the run that gave them, so the block is not signed off against the
+statement of work as a whole, and ``signoff run --release``, which fails
+any open item, was not run.
 
 =============================== ===================================== ========== =====================
 Item                            Figure                                Run        Limit
 =============================== ===================================== ========== =====================
-Clock insertion                 394.4 ps at SS, 637 sinks over        b26        380 ps
-Surviving mutants               27 of 30 and 18 of 20 caught, five    frozen RTL bars met
+Clock insertion                 394.4 ps at SS, 637 sinks over        b27, e27   380 ps
+                                380 ps, in both revisions
+Surviving mutants               27 of 30 and 18 of 20 caught, five    s4, se4    bars met
                                 survivors kept as known misses
-Revision sign-off               ``make eco-signoff`` not run          e26
 =============================== ===================================== ========== =====================
 
 The clock insertion moved between 390 and 415 ps at SS with the placement
@@ -505,10 +519,11 @@ over runs b11 to b25, and every change to the tree tried so far made it
 later. The base's other misses of run s2, the static drop and the port
 skew, passed in sign-off run s3 (section 8.2 for the drop).
 
-The revision was built, compared with the base, proved equivalent to the
-RTL by the flow's own step and measured (run e26), but its full sign-off was
-not run. Its flow timing gave +16.9 ps of setup at SS and +10.1 ps of hold
-at FF on extracted routes.
+The revision's sign-off gave +12.8 ps of setup at SS (``egr0_tready``
+through a clock gate's enable, with the 52% budget) and +7.6 ps of hold,
+against +16.2 ps and +7.3 ps on the base, and the same static drop (2.76%
+and 2.57%). The top-level spine must match the measured 394.4 ps at SS, not
+the specification's 380 ps, in both steppings.
 
 Beyond these, the views themselves have the limits stated in sections 2.2,
 2.3 and 9. The SPEF files hold one nominal extraction under three names,

@@ -295,21 +295,45 @@ its SLVT share 11.44%, and the four-state reset check of its routed netlist
 passed (``make reset-check-gates RESET_NETLIST=build/eco/final.v``). The
 revision is drawn in images/routed_e26.png.
 
-8 Not run
+8 Sign-off of the revision (run se4)
+------------------------------------
+
+The release run (runs/signoff_release.rst) made the whole sign-off of the
+revision from a clean clone of commit adfb744: ``make signoff`` rebuilt the
+base (run b27, the same final DEF as run b26), ran ``make eco`` on it (run
+e27, the same final DEF as run e26, 138 s at 4 threads), then the
+comparison, the equivalence proof, the measurements, the four-state reset
+check of the revision's routed netlist, and ``make eco-signoff`` (run se4,
+3,782 s). It ended::
+
+    PASS  frozen       6 of 6 items passed, 610 s
+    PASS  slack        36 of 36 items passed, 1264 s
+    PASS  ir           2 of 2 items passed, 1491 s
+    PASS  clocks       16 of 16 items passed, 3197 s
+    PASS  sdc          21 of 21 items passed, 3198 s
+    PASS  routing      5 of 5 items passed, 3744 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... power_mw=168.76 setup_slack_ns=0.012788
+    hold_slack_ns=0.007645 eco_cells_changed=27
+    SIGNOFF PASS rse_eco: 28 passed; not applicable: lock, antenna, rebuilt,
+    levels, faults, record
+
+Sign-off's worst setup end is again ``egr0_tready`` to ``clockgate$_67``,
+at +12.8 ps, 4.1 ps under the flow's +16.9 ps on the same end; the routed
+repair's 15 ps of setup in hand covered that. Hold is +7.6 ps at FF, port
+skew 33.4 ps at SS (limit 37.0), and the static drop 2.76% (VDD) and 2.57%
+(VSS), as on the base. Equivalence to the RTL passed in the sign-off command
+and in the flow's own step. The revision's clock insertion (394.4 ps at SS,
+309.8 ps at TT, 267.6 ps at FF), utilization (69.45%), scan shift (16
+chains) and bump points (192 and 192) were measured by ``make eco-clock
+eco-utilization eco-scan eco-bumps`` on the same build folder, after those
+targets were added (commits afe2914 and 8cf114c). The clock insertion misses
+at SS as the base's does, since the tree is frozen.
+
+9 Not run
 ---------
 
-The whole sign-off of the revision (``make eco-signoff``) was not run, so
-its equivalence, gate-level simulation, crossings, structure, routing,
-grid, power, static drop, DRC and LVS checks are still to come, and the
-timing group's audit items (``sdc``, ``constrained``, ``exceptions``,
-``clocks``, ``electrical``) were run on the layout of round eco2 only, which
-differs from eco3 by one buffer, five sizes and two moves. Equivalence was
-proved by the flow's own step alone. The base's known misses (static drop,
-port skew and clock insertion) apply to the revision unchanged, and
-``signoff/pending`` has no rows for ``rse_eco`` yet. The scan shift
-simulation, the four-state reset check and the clock insertion measurement
-were not run on the revision in rounds eco1 to eco3, whose chains, resets
-and tree it does not change (sign-off's frozen check found the tree and the
-logic unchanged). On run e26 the four-state reset check of the routed
-netlist was run and passed (section 7); the shift simulation and the clock
-insertion measurement were not run on the revision.
+``signoff run --release`` was not run on the revision, because clock
+insertion and the surviving mutants are open in ``signoff/pending``. The
+lock check was not applicable in the clean clone; ``signoff run --only
+lock`` passed for ``signoff/rse_eco.toml`` in the working tree (1 of 1).

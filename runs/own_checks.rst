@@ -28,6 +28,13 @@ Route margin           ``scripts/route_margin.tcl``  10,271 tracks over at an ad
 Routed layout (CI)     ``scripts/route_check.tcl``   0 violations, slack against pending           pass
 ====================== ============================= ============================================ ========
 
+The release run (runs/signoff_release.rst, section 4) gave the same results
+on run b27, whose layout is that of run b26, and ran the same scripts on the
+change-order revision (run e27) through ``make eco-measure``, ``make
+eco-clock`` and ``make eco-scan``: SLVT 11.44%, utilization 69.45%, idle
+power 4.43%, bump points pass, scan shift pass, routed-netlist reset pass,
+and clock insertion 394.4 ps at SS (fail, the base's frozen tree).
+
 The floorplan's utilization (63.0%, within a point of the target) is held by
 the floorplan check in CI. Clock insertion at TT and FF is measured by the
 same script, one corner a session.

@@ -96,6 +96,12 @@ runs/clock_insertion.rst. Their area was not recorded. The tree-stage trials
 of a fixed clock trunk (t1 to t3) stopped before routing and are in
 runs/clock_insertion.rst as well.
 
+Run b27 is the release run's rebuild of the base from a clean clone of
+commit adfb744 at 8 threads (runs/signoff_release.rst). Its final DEF and
+netlist are byte for byte those of run b26, and the change-order revision
+built on it (run e27) has the final DEF of run e26. Sign-off runs s4 (base)
+and se4 (revision) passed on them, so the row of run b26 stands for run b27.
+
 Run b26 is the layout of sign-off run s3 (SIGNOFF PASS, runs/signoff_third.rst),
 built from an empty folder on commit a487498. Its overflow is 10,271 tracks
 with a quarter of every layer held back (``make check-route-margin``),
@@ -121,6 +127,10 @@ the RTL (runs c2 to c4), the first clock tree with the final global route
 (run t4, whose slack is after the tree with propagated clocks, at global
 route, and whose hold is at FF), the first detailed routes and the clock
 tree fixes (runs f1 to b9), the sign-off runs with their misses (runs s1
-and s2), the own measurement scripts and the landing checks. The file
-runs/signoff.csv holds the main figures of run s2, as the sign-off command
-wrote them with ``--record``.
+and s2), the static drop, port skew and clock insertion work (runs b11 to
+b26), the third sign-off run (s3), the change-order rounds (eco1 to eco3,
+se1 to se3, e26), the release run (b27, e27, s4 and se4), the own
+measurement scripts and the landing checks. The file runs/signoff.csv holds
+the main figures as the sign-off command wrote them with ``--record``: the
+rows of ``rse`` are those of run s3, which run s4 repeated unchanged, and
+the rows of ``rse_eco`` are those of run se4.

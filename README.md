@@ -13,28 +13,31 @@ ports 52% of the period in external delay.
 ![Routed layout of run b26](runs/images/routed_b26.png)
 
 The change-order revision (run e26) is drawn in `runs/images/routed_e26.png`,
-and the static drop of sign-off run s3 in `runs/images/drop_s3.png`.
+and the static drop of sign-off run s3 in `runs/images/drop_s3.png`. The
+release run rebuilt both layouts byte for byte (runs b27 and e27), so the
+pictures show the released layouts.
 
 ## Status
 
-The sign-off command passes: sign-off run s3 on the layout of run b26 ended
-`SIGNOFF PASS rse: 28 passed` (setup +16.2 ps, hold +7.3 ps, static drop
-2.76% and 2.57%, port skew within 5% of the period at every corner). The
-block is still not signed off against the statement of work as a whole,
-because the project's own clock insertion check misses its 380 ps at SS
-(394.4 ps), after the attempts recorded in `runs/clock_insertion.rst`, and
-stays in `signoff/pending`. The change-order revision is built on the same
-base and meets its 52% budgets in the flow, but its own sign-off run was not
-made, so release 1.0 is not marked. `make signoff` now goes on to the
-revision's build, checks and sign-off and the views of both revisions; run
-s3 was made before those steps were added, and the revision's steps were run
-one by one (run e26).
+Release 1.0 is marked (section Release 1.0). One `make signoff` from a
+clean clone of commit adfb744 built both revisions and their views, and the
+sign-off command passed both: `SIGNOFF PASS rse: 27 passed` on the base (run
+s4) and `SIGNOFF PASS rse_eco: 28 passed` on the change-order revision (run
+se4). `make signoff` itself ended with 15 of its 16 steps passed and a
+non-zero exit, because the project's own clock insertion check fails. One
+target of the statement of work is missed by both revisions and stays open in
+`signoff/pending`: the clock insertion at SS is 394.4 ps against 380 ps,
+because the tree builder detours around the macro array (cause and attempts
+in `runs/clock_insertion.rst`); the revision keeps the base's tree frozen, as
+the change order requires. The block is therefore released with that miss
+listed, and is not signed off against the statement of work as a whole.
+`signoff run --release` was not run, since its release bars fail every open
+item in `signoff/pending`, and two are open (clock insertion and the five
+known surviving mutants).
 
 The RTL is frozen at commit 934d7ec. The core outline (242.244 by 339.12 um,
-die 246.564 by 343.44 um) is fixed. Every figure below comes from the run
-named in its row, on commit a487498 (layout run b26, sign-off run s3,
-change-order run e26) unless the row says otherwise. Runs are listed in
-`runs/runs.rst`.
+die 246.564 by 343.44 um) is fixed. Runs are listed in `runs/runs.rst`, and
+the release run in `runs/signoff_release.rst`.
 
 | Item | State |
 |---|---|
@@ -42,66 +45,105 @@ change-order run e26) unless the row says otherwise. Runs are listed in
 | RTL, all units at full size | closed, frozen |
 | Testbench, 12 runs, coverage and mutants | closed; five surviving mutants listed with their effect in plan 9.2 |
 | Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, no router violation |
-| Full sign-off run | closed: run s3 gives SIGNOFF PASS, 28 checks (`runs/signoff_third.rst`) |
-| Static drop | closed: VDD 2.76%, VSS 2.57% at SS in run s3 (`runs/static_drop.rst`) |
-| Port skew | closed: all 16 clock items pass in run s3 (`runs/port_skew.rst`) |
-| Clock insertion | open: 394.4 ps at SS against 380 ps after the attempts in `runs/clock_insertion.rst` |
+| Base sign-off | closed: run s4 gives SIGNOFF PASS, 27 checks, lock passed in the working tree (`runs/signoff_release.rst`) |
+| Static drop, port skew | closed since run s3 (`runs/static_drop.rst`, `runs/port_skew.rst`) |
+| Clock insertion | open in both revisions: 394.4 ps at SS against 380 ps (`runs/clock_insertion.rst`) |
 | Own measurements | all run by `make signoff`; clock insertion misses at SS (`runs/own_checks.rst`) |
-| Change-order revision | built, compared, proved equivalent and measured; its full sign-off (`make eco-signoff`) not run (`runs/eco_rounds.rst`) |
-| Hand-off views and integration notes | built by `make views` for both revisions; `doc/integration.rst` |
-| Release 1.0 | not marked: the clock insertion target is missed and the revision's sign-off was not run, so `signoff run --release` was not run |
+| Change-order revision | closed: built by `make eco`, compared, proved equivalent, measured, and run se4 gives SIGNOFF PASS, 28 checks, frozen tree, outline, pins and logic kept (`runs/eco_rounds.rst`) |
+| Hand-off views and integration notes | closed: built by `make views` for both revisions in the release run; `doc/integration.rst` |
+| Release 1.0 | marked with the clock insertion miss listed; `signoff run --release` not run |
 
-## Targets and results
+## Release 1.0
 
-The targets of the statement of work are set against the latest figures in
-the following table. Timing is from the sign-off run, on extracted
-parasitics, at SS for setup and at SS and FF for hold, with 5% derates and
-the SRAM's typical-only view, so paths through the SRAMs are estimates.
+Release 1.0 is made of the two revisions in the following table. Both were
+built and signed off by one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+from a clean clone of commit adfb744 into an empty build folder (the release
+run, 2 hours 32 minutes). The flow files are those of commit a487498, and the
+release run's layouts equal those of runs b26 and e26 byte for byte in
+their final DEF, so the records of those runs describe these layouts.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps | WNS +16.2 ps, both modes | s3 |
-| Hold at SS and FF | 0 ps or more | +7.3 ps | s3 |
-| Record throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
-| Playback throughput | 345.6 Gb/s | 345.6 Gb/s | bench `workload` |
-| Head-of-line latency | 6 cycles | 5 cycles | bench `workload`, `hol` |
-| Bench coverage | 90% of lines and branches | met, in CI | s3, CI |
-| Mutants | 85% of 30 and 70% of 20 | 27 of 30, 18 of 20; five known misses in plan 9.2 | s3, CI |
-| Gate-level simulation | bench passes on both netlists | 24 of 24 runs | s3 |
-| Size | about 80,000 cells, 24 SRAMs | 78,258 synthesized cells, 24 SRAMs | s3 |
-| Utilization | 63% at the floorplan | 63.0% at the floorplan, 69.45% final | b26, `make check-utilization` |
-| Outline | 1.4:1, north-south longer, die at most 84,680 um2 | 242.244 x 339.12 um core, 84,679.9 um2 die | b26 |
-| SLVT share | 35% of instances | 11.43% of 111,471 standard cells | b26, `make check-slvt` |
-| Signal layers | M1 to M7; M8, M9 power | M2 to M7 routed; M8, M9 power only | b26 |
-| Global-route overflow | 0 | 0 tracks; 10,271 with a quarter of the tracks held back | b26, `make check-route-margin` |
-| Router DRC and antennas | clean | 0 and 0 | b26 |
-| DRC and LVS of the GDS | clean | pass | s3 |
-| Equivalence, routed netlist to RTL | proved | proved | s3, CI |
-| Clock insertion | 380 ps | 394.4 ps at SS (open), 309.6 at TT, 267.4 at FF | b26, `make check-clock` |
-| Port skew at port registers | 5% of the period (37.0 ps) | within the limit at SS, TT and FF, all 16 clock items pass | s3 |
-| Idle power | 15% of full load | 4.44% at SS | b26, `make check-idle-power` |
-| Static IR drop | 3% per rail | VDD 2.76%, VSS 2.57% at SS; medians 1.09% and 0.84% | s3 |
-| Power at the workload | none | 168.7 mW at SS, SRAMs at 1.8 mW each | s3 |
-| Scan chains | 16, flushed in simulation | 16 of 16 pass | b26, `make check-scan` |
-| Reset, four states | no control output unknown after reset | RTL and routed netlist pass | b26, `make reset-check`, `make reset-check-gates` |
-| Change-order budgets (52%) | met by the revision | see the revision's table | e26 |
+| Revision | Stepping | Layout | Sign-off | Commit | Verdict |
+|---|---|---|---|---|---|
+| Base | first | b27 (same DEF as b26) | s4 | adfb744 | `SIGNOFF PASS rse: 27 passed` |
+| Change order | second | e27 (same DEF as e26) | se4 | adfb744 | `SIGNOFF PASS rse_eco: 28 passed` |
 
-The change-order revision (run e26, `make eco` on the base of run b26) is
-given in the following table, from the flow's own timing at SS and FF on
-extracted routes and the own checks. Its sign-off was not run in full; the
-partial runs se1 to se3 on the earlier base b8 are in `runs/eco_rounds.rst`.
+The targets of the statement of work and of the change order are set
+against the figures of the release run in the following table. Timing is
+from the sign-off command, on extracted parasitics, at SS for setup and at
+SS and FF for hold, with 5% derates and the SRAM's typical-only view, so
+paths through the SRAMs are estimates. The own measurements (make targets
+named in the last column) ran in the same `make signoff` call, except the
+revision's clock insertion, utilization, scan shift and bump points, which
+were added later and run on the release run's build folder by `make
+eco-clock eco-utilization eco-scan` at commit afe2914 and `make eco-bumps`
+at commit 8cf114c.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup at SS, 52% budgets | 0 ps or more | +16.9 ps (flow) | e26 |
-| Hold at FF | 0 ps or more | +10.1 ps (flow) | e26 |
-| Cells added or moved | 3% of the base's instances | 27 of 111,495 (0.02%), 84 resized | e26, `make eco-compare` |
-| SRAMs and other pins | unchanged | 24 SRAMs and 1,538 pins unchanged | e26, `make eco-compare` |
-| Equivalence to the RTL | proved | proved | e26, `make eco-equiv-check` |
-| Idle power | 15% of full load | 4.43% at SS | e26, `make eco-measure` |
-| SLVT share | 35% of instances | 11.44% | e26, `make eco-measure` |
-| Reset, four states, routed netlist | no unknown control output | pass | e26 |
-| Budgets bind (review DR-9) | 52% entries fail the base SDC | fail as expected | se1 (base b8, revision files of commit b8108de) |
+| Target | Limit | Base | Revision | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 740.7 ps; revision with 52% budgets on egr and cpl | WNS +16.2 ps, both modes | WNS +12.8 ps, both modes (`egr0_tready` to a clock gate) | s4, se4 |
+| Hold at SS and FF | 0 ps or more | +7.3 ps | +7.6 ps | s4, se4 |
+| Record throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | bench in s4, se4 |
+| Playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | bench in s4, se4 |
+| Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | bench in s4, se4 |
+| Bench coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | s4, se4 |
+| Mutants | 85% of 30 and 70% of 20 | 27 of 30, 18 of 20; five known misses in plan 9.2 | 27 of 30, 18 of 20 | s4, se4 |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 runs | 24 of 24 runs | s4, se4 |
+| Equivalence, routed netlist to RTL | proved | proved | proved, by sign-off and `make eco-equiv-check` | s4, se4 |
+| Size | about 80,000 cells, 24 SRAMs | 78,258 synthesized cells, 24 SRAMs | same synthesized netlist | s4, se4 |
+| Utilization | 63% at the floorplan | 63.0% at the floorplan, 69.45% final | 69.45% final | `make check-utilization`, `make eco-utilization` |
+| Outline | 1.4:1, north-south longer, die at most 84,680 um2 | 242.244 x 339.12 um core, 84,679.9 um2 die | unchanged | s4, se4 frozen |
+| Cells added or moved | 3% of the base's instances | n/a | 27 of 111,495 (0.02%), 84 resized, none removed | `make eco-compare`, se4 goal |
+| SRAMs, clock tree, other pins | unchanged in the revision | n/a | 24 SRAMs and 1,538 pins unchanged; tree, outline and logic frozen | `make eco-compare`, se4 frozen |
+| Playback pins | west half of the south edge | west edge | 259 pins from 2.172 to 51.708 um on the south edge | `make eco-compare` |
+| SLVT share | 35% of instances | 11.43% of 111,471 | 11.44% of 111,483 | `make check-slvt`, `make eco-measure` |
+| Signal layers | M1 to M7; M8, M9 power | M2 to M7; M8, M9 power only | same | b27, e27 |
+| Global-route overflow | 0 | 0 tracks; 10,271 with a quarter of the tracks held back | incremental route of 446 nets: one gcell edge 1 track over its adjusted capacity, with free tracks left | b27 (`make check-route-margin` on b26), e27 place stage |
+| Router DRC and antennas | clean | 0 and 0 | 0 and 0 | b27, e27 |
+| DRC and LVS of the GDS | clean | pass | pass | s4, se4 |
+| Clock insertion | 380 ps | 394.4 ps at SS (open), 309.6 at TT, 267.4 at FF | 394.4 ps at SS (open), 309.8 at TT, 267.6 at FF | `make check-clock`, `make eco-clock` |
+| Port skew at port registers | 5% of the period (37.0 ps) | all 16 clock items pass, 33.6 ps at SS | all 16 clock items pass, 33.4 ps at SS | s4, se4 |
+| Idle power | 15% of full load | 4.44% at SS | 4.43% at SS | `make check-idle-power`, `make eco-measure` |
+| Static IR drop | 3% per rail | VDD 2.76%, VSS 2.57% at SS | VDD 2.76%, VSS 2.57% at SS | s4, se4 |
+| Bump points of the drop | on the layout's M9 straps | 192 VDD, 192 VSS pass | 192 VDD, 192 VSS pass | `make check-bumps`, `make eco-bumps` |
+| Power at the workload | none | 168.7 mW at SS | 168.8 mW at SS | s4, se4 |
+| Scan chains | 16, flushed in simulation | 16 of 16 | 16 of 16 | `make check-scan`, `make eco-scan` |
+| Reset, four states | no control output unknown after reset | RTL and routed netlist pass | routed netlist passes | `make reset-check`, `make reset-check-gates` |
+| Change-order budgets bind (review DR-9) | 52% entries fail the base SDC | n/a | fail as expected | se1 (base b8, commit b8108de) |
+
+The deliverables are listed in the following table.
+
+| Deliverable | State |
+|---|---|
+| RTL and the bench | in `rtl/`, `tb/`, frozen at commit 934d7ec |
+| Specification, interface, review record | `doc/plan.rst`, `doc/interface.rst`, `doc/design_review.rst` |
+| Integration notes | `doc/integration.rst`: outline, pins by edge, clocks and insertion, resets, scan, port budgets, power grid and bumps, open items, for both revisions |
+| GDS, LEF, Liberty (SS, TT, FF, each mode), netlist, SPEF, SDC | built by `make views` into `build/views/base` and `build/views/eco` in the release run, and the view check passed all 15 views of each; not committed |
+| Sign-off reports | built into `build/signoff/rse` and `build/signoff/rse_eco`; excerpts in `runs/signoff_release.rst` |
+| Layout pictures | `runs/images/routed_b26.png`, `runs/images/routed_e26.png`, `runs/images/drop_s3.png` |
+
+What is not signed off, and why:
+
+- Clock insertion, both revisions: 394.4 ps at SS against 380 ps (309.6 ps
+  at TT and 267.4 ps at FF pass). The tree builder detours around the macro
+  array, and the figure moved between 390 and 415 ps with the placement; a
+  fixed trunk in three forms and four changes to the builder's own tree were
+  all later (`runs/clock_insertion.rst`). The revision keeps the base's tree,
+  as the change order requires, so the top-level spine must match 394.4 ps,
+  not 380 ps (`doc/integration.rst`, section 4.2).
+- Five surviving mutants stay as known misses, four with no effect at the
+  pins and one that moves a drive's eligibility by two cycles, which the
+  interface leaves free (plan section 9.2). The sign-off bars are met.
+- `signoff run --release` was not run, because the two items above are open
+  in `signoff/pending`.
+- The sign-off DRC ran on 175 of the die's 875 windows, its own sample, and
+  left 139,240 (s4) and 139,554 (se4) markers in 14 rules that stock blocks
+  break too unjudged. The SRAMs are black boxes there.
+- The SRAMs have a typical-only view, so paths through them, their power and
+  their share of the drop are estimates. The SPEF views hold one extraction
+  under three corner names, since the platform has a single extraction model.
+- The lock check is not applicable in a clean clone without the lock folder
+  beside it; in the working tree it passed for both configurations on
+  commit afe2914, whose limits files are those of commit adfb744.
 
 ## Documents
 
@@ -133,7 +175,7 @@ models, the four tools listed in `tools/README.rst`, and the sign-off command
 | `make check-scan` | shift simulation through all 16 scan chains |
 | `make reset-check`, `make reset-check-gates` | four-state reset simulation of the RTL and of the routed netlist |
 | `make eco` | the change-order revision from the base's routed database, to GDS |
-| `make eco-compare`, `make eco-equiv-check`, `make eco-measure`, `make eco-clock`, `make eco-scan` | layout comparison, equivalence, own measurements (idle power, SLVT share, utilization), clock insertion and scan shift of the revision |
+| `make eco-compare`, `make eco-equiv-check`, `make eco-measure`, `make eco-clock`, `make eco-scan` | layout comparison, equivalence, own measurements (idle power, SLVT share, utilization, bump points), clock insertion and scan shift of the revision |
 | `make eco-signoff` | the sign-off command on the revision |
 | `make views` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of both revisions |
 | `make model` | Murphi models of the playback protocol (outside CI, about 5 minutes) |
