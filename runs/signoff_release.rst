@@ -61,7 +61,7 @@ finished.
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the clone, so nothing was compared)
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
   PASS  size         2 of 2 items passed, 48 s
@@ -121,7 +121,7 @@ layout run e27, whose final DEF is that of run e26).
 ::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock folder beside the clone, so nothing was compared)
   PASS  size         2 of 2 items passed, 55 s
   PASS  design       14 of 14 items passed, 56 s
   PASS  bench        16 of 16 items passed, 97 s
