@@ -68,7 +68,9 @@ their final DEF, so the records of those runs describe these layouts.
 | Change order | second | e27 (same DEF as e26) | se4 | adfb744 | `SIGNOFF PASS rse_eco: 28 passed` |
 
 The targets of the statement of work and of the change order are set
-against the figures of the release run in the following table. Timing is
+against the figures of the release run in the following table. Every figure
+is from the release run on commit adfb744 unless its source names another
+run or commit. Timing is
 from the sign-off command, on extracted parasitics, at SS for setup and at
 SS and FF for hold, with 5% derates and the SRAM's typical-only view, so
 paths through the SRAMs are estimates. The own measurements (make targets
@@ -97,7 +99,7 @@ at commit 8cf114c.
 | Playback pins | west half of the south edge | west edge | 259 pins from 2.172 to 51.708 um on the south edge | `make eco-compare` |
 | SLVT share | 35% of instances | 11.43% of 111,471 | 11.44% of 111,483 | `make check-slvt`, `make eco-measure` |
 | Signal layers | M1 to M7; M8, M9 power | M2 to M7; M8, M9 power only | same | b27, e27 |
-| Global-route overflow | 0 | 0 tracks; 10,271 with a quarter of the tracks held back | incremental route of 446 nets: one gcell edge 1 track over its adjusted capacity, with free tracks left | b27 (`make check-route-margin` on b26), e27 place stage |
+| Global-route overflow | 0 | 0 tracks; 10,271 with a quarter of the tracks held back | incremental route of 446 nets: one gcell edge 1 track over its adjusted capacity, with free tracks left | b27; margin by `make check-route-margin` on b26 (commit a487498); e27 place stage |
 | Router DRC and antennas | clean | 0 and 0 | 0 and 0 | b27, e27 |
 | DRC and LVS of the GDS | clean | pass | pass | s4, se4 |
 | Clock insertion | 380 ps | 394.4 ps at SS (open), 309.6 at TT, 267.4 at FF | 394.4 ps at SS (open), 309.8 at TT, 267.6 at FF | `make check-clock`, `make eco-clock` |
