@@ -119,10 +119,39 @@ BRANCH_DELAY_BUFFER   ?= BUFx4f_ASAP7_75t_SL
 # fixed trunk with one tap a region, a trial that stays off
 CLOCK_TRUNK           ?= 0
 CLOCK_TRUNK_BUFFER    ?= BUFx24_ASAP7_75t_SL
-CLOCK_TAP_BUFFER      ?= BUFx16f_ASAP7_75t_SL
+CLOCK_TAP_BUFFER      ?= BUFx24_ASAP7_75t_SL
 CLOCK_TAP_COLUMNS     ?= 4
 CLOCK_TAP_ROWS        ?= 4
 CLOCK_GATE_SPAN       ?= 24
+
+# clock tree of the project's own (flow/clock_own.tcl); 0 has the tree
+# builder build it, as in release 1.0. Cells, fanouts and spans by level:
+# leaf buffers over ungated registers, clusters over leaf gates and leaf
+# buffers, taps over clusters, trunk nodes over taps (CLOCK_TRUNK_BUFFER);
+# a far child gets a driver of its own, a long wire repeaters, and an early
+# tap delay pads of about CLOCK_PAD_DELAY each at SS
+CLOCK_OWN_TREE        ?= 1
+CLOCK_LEAF_BUFFER     ?= BUFx12f_ASAP7_75t_SL
+CLOCK_LEAF_FANOUT     ?= 16
+CLOCK_LEAF_SPAN       ?= 15
+CLOCK_SMALL_GATE_LOADS ?= 2
+CLOCK_CLUSTER_BUFFER  ?= BUFx24_ASAP7_75t_SL
+CLOCK_CLUSTER_FANOUT  ?= 16
+CLOCK_CLUSTER_SPAN    ?= 30
+CLOCK_TAP_FANOUT      ?= 16
+CLOCK_TAP_SPAN        ?= 40
+CLOCK_NODE_FANOUT     ?= 6
+CLOCK_NODE_PULL       ?= 0.5
+CLOCK_SPLIT_LENGTH    ?= 60
+CLOCK_REPEAT_LENGTH   ?= 110
+CLOCK_PAD_BUFFER      ?= BUFx4f_ASAP7_75t_SL
+CLOCK_PAD_DELAY       ?= 17
+CLOCK_PAD_TOLERANCE   ?= 20
+CLOCK_SEARCH_ROWS     ?= 100
+CLOCK_MACRO_CLEARANCE ?= 6
+CLOCK_CELL_GAP        ?= 1
+CLOCK_SINK_SLEW_AIM   ?= 60
+CLOCK_INNER_SLEW_AIM  ?= 80
 
 # routing and finish; the fakeram view has no layout, only its LEF abstract
 GROUTE_OVERFLOW_LIMIT ?= 0
@@ -132,10 +161,16 @@ GDS_ALLOW_EMPTY       := fakeram7_.*
 
 export CLOCK_MAX_SKEW CLOCK_MAX_SLEW CLOCK_INSERTION_LIMIT SRAM_CLOCK_LEAD HOLD_MARGIN
 export BRANCH_LATENCY_TOLERANCE BRANCH_DELAY_BUFFER CLOCK_TRUNK CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TAP_COLUMNS CLOCK_TAP_ROWS CLOCK_GATE_SPAN
+export CLOCK_OWN_TREE CLOCK_LEAF_BUFFER CLOCK_CLUSTER_BUFFER CLOCK_LEAF_FANOUT CLOCK_LEAF_SPAN CLOCK_CLUSTER_FANOUT CLOCK_CLUSTER_SPAN
+export CLOCK_SINK_SLEW_AIM CLOCK_INNER_SLEW_AIM CLOCK_MACRO_CLEARANCE CLOCK_CELL_GAP CLOCK_SPLIT_LENGTH CLOCK_NODE_FANOUT CLOCK_PAD_BUFFER CLOCK_PAD_DELAY CLOCK_PAD_TOLERANCE CLOCK_NODE_PULL CLOCK_REPEAT_LENGTH CLOCK_SMALL_GATE_LOADS CLOCK_TAP_FANOUT CLOCK_TAP_SPAN CLOCK_SEARCH_ROWS
 export GROUTE_OVERFLOW_LIMIT ROUTED_HOLD_MARGIN FILL_CELLS
 
 CLOCK_SETTINGS := $(CLOCK_MAX_SKEW) $(CLOCK_MAX_SLEW) $(SRAM_CLOCK_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) \
-                  $(BRANCH_LATENCY_TOLERANCE) $(BRANCH_DELAY_BUFFER) $(CLOCK_TRUNK) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_COLUMNS) $(CLOCK_TAP_ROWS) $(CLOCK_GATE_SPAN)
+                  $(BRANCH_LATENCY_TOLERANCE) $(BRANCH_DELAY_BUFFER) $(CLOCK_TRUNK) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_COLUMNS) $(CLOCK_TAP_ROWS) $(CLOCK_GATE_SPAN) \
+                  $(CLOCK_OWN_TREE) $(CLOCK_LEAF_BUFFER) $(CLOCK_CLUSTER_BUFFER) $(CLOCK_LEAF_FANOUT) $(CLOCK_LEAF_SPAN) \
+                  $(CLOCK_CLUSTER_FANOUT) $(CLOCK_CLUSTER_SPAN) $(CLOCK_TAP_FANOUT) $(CLOCK_TAP_SPAN) \
+                  $(CLOCK_SEARCH_ROWS) $(CLOCK_SMALL_GATE_LOADS) $(CLOCK_NODE_PULL) $(CLOCK_REPEAT_LENGTH) $(CLOCK_SPLIT_LENGTH) $(CLOCK_NODE_FANOUT) $(CLOCK_PAD_BUFFER) $(CLOCK_PAD_DELAY) $(CLOCK_PAD_TOLERANCE) $(CLOCK_MACRO_CLEARANCE) $(CLOCK_CELL_GAP) \
+                  $(CLOCK_SINK_SLEW_AIM) $(CLOCK_INNER_SLEW_AIM)
 ROUTE_SETTINGS  = $(GROUTE_SETTINGS) $(GROUTE_OVERFLOW_LIMIT) $(HOLD_MARGIN)
 
 export LEAF_CLOCK_GATING CLOCK_GATE_CELL
@@ -210,7 +245,7 @@ $(eval $(call layout_stage,detail_place,$(B)/layout/repair.odb,$(PLACE_SETTINGS)
 $(eval $(call layout_stage,global_route,$(B)/layout/detail_place.odb,$(GROUTE_SETTINGS)))
 
 # Scripts that a stage sources beside its own
-SOURCED_clock_tree := flow/clock_trunk.tcl
+SOURCED_clock_tree := flow/clock_trunk.tcl flow/clock_own.tcl
 
 # $(call corner_stage,STAGE,INPUT,SETTINGS)
 # As layout_stage, for the stages that time the slow and fast corners.
@@ -242,7 +277,7 @@ $(GDS): $(B)/stamps/gds
 
 cts:    $(B)/layout/clock_tree.odb
 route:  $(B)/layout/route_repair.odb
-gds:    $(GDS) $(B)/images/final.png
+gds:    $(GDS) $(B)/images/final.png $(B)/images/clock_tree.png
 
 floorplan: $(B)/layout/power_grid.odb $(B)/images/floorplan.png
 place:     $(B)/layout/detail_place.odb $(B)/images/global_place.png $(B)/images/detail_place.png
@@ -273,6 +308,13 @@ $(B)/images/congestion.png: $(B)/stamps/image_congestion
 	DEF=$(B)/layout/detail_place.def CONGESTION_MAP=$(B)/layout/global_route.congestion \
 	  CONGESTION_LAYER=$(CONGESTION_LAYER) IMAGE=$@ \
 	  $(PICTURE) flow/congestion_image.tcl > $(B)/logs/image_congestion.log 2>&1
+
+# The clock tree's trunk and tap nets over the floorplan, from the final DEF
+$(B)/stamps/image_clock_tree: $(B)/layout/final.odb FORCE | $(DIRS)
+	$(call stamp,$(B)/layout/final.def flow/clock_image.tcl,)
+
+$(B)/images/clock_tree.png: $(B)/stamps/image_clock_tree
+	DEF=$(B)/layout/final.def IMAGE=$@ $(PICTURE) flow/clock_image.tcl > $(B)/logs/image_clock_tree.log 2>&1
 
 $(B)/images/%.png: $(B)/stamps/image_%
 	DEF=$(call picture_def,$*) IMAGE=$@ $(PICTURE) flow/image.tcl > $(B)/logs/image_$*.log 2>&1

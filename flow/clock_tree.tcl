@@ -183,15 +183,21 @@ if {$::env(CLOCK_TRUNK)} {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The tree is built without its own rule, which repair can trip over; the
-# double rule is given to the upper levels below. The skew bound and other
-# options of the tool's own come from CLOCK_TREE_ARGS.
-clock_tree_synthesis \
-    -root_buf   $root_buffer \
-    -buf_list   $tree_buffers \
-    -apply_ndr  none \
-    {*}[expr {[llength $tree_nets] ? [list -clk_nets [get_nets $tree_nets]] : {}}] \
-    {*}$::env(CLOCK_TREE_ARGS)
+# With CLOCK_OWN_TREE set, each branch gets the tree of fixed levels of
+# flow/clock_own.tcl. Otherwise the tree builder builds it, without its own
+# rule, which repair can trip over; the double rule is given to the upper
+# levels below. The skew bound and other options of the tool's own come
+# from CLOCK_TREE_ARGS.
+if {$::env(CLOCK_OWN_TREE)} {
+    source [file dirname [info script]]/clock_own.tcl
+} else {
+    clock_tree_synthesis \
+        -root_buf   $root_buffer \
+        -buf_list   $tree_buffers \
+        -apply_ndr  none \
+        {*}[expr {[llength $tree_nets] ? [list -clk_nets [get_nets $tree_nets]] : {}}] \
+        {*}$::env(CLOCK_TREE_ARGS)
+}
 
 # ----------------------------------------------------------------------------
 #  Branch gates on the port
@@ -251,8 +257,13 @@ set root_x [expr {double($gate_x) / $dbu}]
 insert_buffer -buffer_cell $root_buffer -load_pins [get_pins $gate_pins] -buffer_name clock_root \
     -location [list $root_x [expr {double($port_y) / $dbu}]]
 if {[llength $other_pins]} {
-    insert_buffer -buffer_cell $ungated_buffer -load_pins [get_pins $other_pins] -buffer_name clock_ungated \
-        -location [list $root_x [expr {double($port_y + 3 * $row_height) / $dbu}]]
+    set ungated [insert_buffer -buffer_cell $ungated_buffer -load_pins [get_pins $other_pins] -buffer_name clock_ungated \
+        -location [list $root_x [expr {double($port_y + 3 * $row_height) / $dbu}]]]
+    # The ungated registers get the same levels as the branches.
+    if {$::env(CLOCK_OWN_TREE)} {
+        own_tree [output_net [$block findInst [get_full_name $ungated]]] clkown_ungated
+        global_connect
+    }
 }
 detailed_placement
 puts "clock_tree: branch gates on core_clk, [llength [loads $port_net]] loads on the port net"
@@ -300,7 +311,9 @@ set all_registers [lmap pin [all_registers -rise_clock core_clk -clock_pins] {ge
 set overall [mean_arrival $all_registers]
 foreach gate $branch_gates {
     set sinks [branch_sinks [[$gate findITerm GCLK] getNet]]
-    for {set added 0} {$added < 8} {incr added} {
+    # The own tree evens out its taps across the branches itself, and a
+    # delay behind a gate would put the branch's latest taps later too.
+    for {set added 0} {$added < ($::env(CLOCK_OWN_TREE) ? 0 : 8)} {incr added} {
         set lead [expr {$overall - [mean_arrival $sinks]}]
         if {$lead <= $::env(BRANCH_LATENCY_TOLERANCE)} {
             break
@@ -498,7 +511,7 @@ detailed_placement
 
 # The larger gates load the tree buffers ahead of them, which are sized again.
 estimate_parasitics -placement
-rebalance_clock_tree $::env(CLOCK_MAX_SLEW)
+if {!$::env(CLOCK_OWN_TREE)} { rebalance_clock_tree $::env(CLOCK_MAX_SLEW) }
 
 # Some buffers still drove ten gates at a slew over 100 ps, which routing
 # made 70 ps slow. Each tree buffer over the slew limit takes the next size
@@ -506,7 +519,8 @@ rebalance_clock_tree $::env(CLOCK_MAX_SLEW)
 set buffer_sizes [lsort -command {apply {{a b} {
     expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}
 }}} $tree_buffers]
-for {set pass 0} {$pass < 3} {incr pass} {
+# The own tree's cells are sized by level and stay fixed.
+for {set pass 0} {$pass < ($::env(CLOCK_OWN_TREE) ? 0 : 3)} {incr pass} {
     set upsized 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -565,6 +579,13 @@ while {[llength $nets]} {
 }
 puts "clock_tree: clock_double on $ruled nets"
 
+# The own tree's taps are evened out once the SRAMs hang on it and its nets
+# have their rule, which the estimates take into account: padded before
+# the rule, taps ended 7 to 10 ps after the latest unpadded one.
+if {$::env(CLOCK_OWN_TREE)} {
+    own_balance
+}
+
 # ----------------------------------------------------------------------------
 #  Tree cells fixed
 # ----------------------------------------------------------------------------
@@ -612,6 +633,37 @@ set stage [file rootname [file tail $::env(OUT_DB)]]
 set corner_report $::env(REPORT_DIR)/${stage}_corners.rpt
 file delete $corner_report
 corner_summary $corner_report "after the tree"
+
+# The own tree is sized by level, not by slew. Its edges are checked here
+# on placement estimates at SS against aims derived in plan section 6.2
+# from the sign-off's 60 ps at TT: CLOCK_SINK_SLEW_AIM at register clock
+# pins, CLOCK_INNER_SLEW_AIM at the inputs of the tree's own cells, except
+# a port's root buffer.
+if {$::env(CLOCK_OWN_TREE)} {
+    set sink_slew 0.0
+    foreach pin [all_registers -clock_pins] {
+        set sink_slew [expr {max($sink_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    set inner_slew 0.0
+    set inner_cell ""
+    foreach inst $own_buffers {
+        # A port's root buffer takes the edge that the constraints give the port.
+        if {[string match *_root [$inst getName]]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/A]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $inner_slew} {
+            set inner_slew $slew
+            set inner_cell [$inst getName]
+        }
+    }
+    puts [format "clock_tree: slew at register clock pins at most %.1f ps (aim %s), at tree cell inputs %.1f ps at %s (aim %s)" \
+        $sink_slew $::env(CLOCK_SINK_SLEW_AIM) $inner_slew $inner_cell $::env(CLOCK_INNER_SLEW_AIM)]
+    if {$sink_slew > $::env(CLOCK_SINK_SLEW_AIM) || $inner_slew > $::env(CLOCK_INNER_SLEW_AIM)} {
+        error "clock_tree: clock slew over its aim on placement estimates"
+    }
+}
 report_clock_latency -clock core_clk -digits 1
 report_clock_skew -clock core_clk -digits 1
 
@@ -619,12 +671,22 @@ report_clock_skew -clock core_clk -digits 1
 #  Repair at both corners
 # ----------------------------------------------------------------------------
 
+# The repair steps resize, remove and rebuild buffers that they did not
+# put in themselves; the tree's cells are kept out of their reach.
+set tree_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ([is_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]])} {
+        lappend tree_insts [$inst getName]
+    }
+}
+set_dont_touch [get_cells $tree_insts]
 repair_design
 # Without -skip_last_gasp the repair reshapes the tree for near misses, which
 # put 60 ps on the latest sink in a trial.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 corner_summary $corner_report "after repair"
+unset_dont_touch [get_cells $tree_insts]
 
 detailed_placement
 check_placement -verbose
