@@ -9,6 +9,13 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# As in the routed repair, scan_mode is left free, so that the paths to the
+# scan outputs are repaired here while wires can still move. Held at 0, it
+# hid them until the routed repair, which found one 110 ps short behind a
+# chain of the smallest inverters and set it apart.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -setup -from [get_ports scan_mode]
+
 set stage   [file rootname [file tail $::env(OUT_DB)]]
 set reports $::env(REPORT_DIR)
 
