@@ -83,7 +83,7 @@ the plan.
      - Clock insertion misses 380 ps with RVT clock cells
      - medium
      - Clock entry at the west middle, SLVT clock cells on M5 to M7, one leaf gate level.
-     - ``make check-clock`` on the routed layout at SS, TT and FF; still missed at SS by 14.4 ps in run b26 (394.4 ps) after the trunk and tree trials of runs/clock_insertion.rst (signoff/pending)
+     - ``make check-clock`` on the routed layout at SS, TT and FF; missed at SS by 14.4 ps with the tree builder's tree (run b26, 394.4 ps), met with the own tree of section 2 (run b43, 360.7 ps)
    * - R1
      - A stripe opens while its parity drive is full, and a unit or descriptor is lost
      - high
@@ -109,3 +109,89 @@ the plan.
      - high
      - ing_tlast is only a packet boundary; a register stop pads the unit, closes the stripe and drains.
      - ``record_end``
+
+2 Clock structure review
+========================
+
+The clock tree of release 1.1 (plan section 6.2) was reviewed apart from its
+design, from the statement of work and the plan alone, by working concrete
+cases through them. The findings are listed in the
+following table with the response and the check or run that covers each.
+Runs s5a to s5c are the partial sign-off runs of runs/clock_insertion.rst,
+section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+   * - CR-1
+     - Padding against the latest tap of each branch leaves the branches apart, and the port registers of record and playback outside 37 ps of one mean
+     - high
+     - The padding is against the latest tap of the whole clock, over all branches and the ungated tree together; the plan now says so.
+     - sign-off ``clocks``, port skew 27.8 ps at SS, TT and FF (s5a)
+   * - CR-2
+     - Pads are cell delay and the far trunk is wire, so a balance made at SS on estimates can spread at FF and on extracted routes
+     - high
+     - No change; the spread was measured. The longest pad chain in run b43 is nine BUFx4f, on three taps.
+     - sign-off ``clocks`` at every corner and ``slack`` hold at FF (s5a: 16 of 16, hold +7.0 ps)
+   * - CR-3
+     - 19.3 ps of margin to 380 ps is less than the 25 ps of placement noise that the plan gives
+     - high
+     - Open. The trunk and cluster stages stay over budget in this release. The tree's cells stand fixed by place, and the release rebuild repeats run b43; the spread over other placements was not measured.
+     - ``make check-clock`` and ``make eco-clock`` in every ``make signoff``
+   * - CR-4
+     - The inner aim of 80 ps costs up to 15 ps in each BUFx24 stage, not 14 ps in all, and Liberty's transition limits do apply
+     - medium
+     - Derivation corrected in section 6.2: 0.22 ps for each ps, per stage, and Liberty's limits held by the electrical check.
+     - tree stage slew check; sign-off ``electrical`` (s5a: 13 of 13)
+   * - CR-5
+     - The leaf gate sizes have no load limit, and a gate of two registers fits neither rule
+     - medium
+     - Synthesis gives a leaf gate at most nine registers; one or two take an ICGx2. Section 6.2 now says both.
+     - tree stage slew check at register clock pins
+   * - CR-6
+     - No drop figure is given for this tree, and a node's drivers may still stand within one M5 strap pitch
+     - medium
+     - The spacing rules were set by the drop runs; the release run gives the figure.
+     - sign-off ``ir`` (s5c: VDD 2.80%, VSS 2.81%)
+   * - CR-7
+     - The copied leaf gates' test enable, their equivalence and the repair of their enable nets are not stated
+     - medium
+     - Each copy takes the original's clock, enable and ``scan_en`` nets, the enables are repaired after the tree, and both proofs take a gate as the enable of its registers; section 6.2 now says so.
+     - ``make equiv-check`` on runs b34 and b43 (equivalent); sign-off ``equiv`` and gating checks in ``slack``
+   * - CR-8
+     - The ungated and ``apb_clk`` trees have no budget, and the 380 ps limit is not stated for ``apb_clk``
+     - medium
+     - The limit is that of ``core_clk``, whose spine the top builds; the ``apb_clk`` tree reaches 299.1 ps in run b43. The ungated tree is padded with the branches; "ungated" now names only it.
+     - ``make check-clock``; sign-off ``slack`` on the reset paths
+   * - CR-9
+     - Shift paths between chains that cross branches can fail hold at FF
+     - low
+     - The flow leaves ``scan_en`` free so that shift paths get hold repair, and the sign-off times the shift mode at SS and FF.
+     - sign-off ``slack`` in shift mode (s5a: 36 of 36)
+   * - CR-10
+     - The SRAM clock pins' stage and lead are not given
+     - low
+     - Section 6.2 gives the rule again: each SRAM hangs on the inner tree cell of its branch that arrives nearest 40 ps ahead of the mean register, nearest first.
+     - sign-off ``slack`` through the SRAMs (estimate, typical-only view)
+   * - CR-11
+     - The always-on branch's tree of BUFx24 toggles while idle
+     - low
+     - Measured; no change.
+     - ``make check-idle-power``: 5.71% on run b43, limit 15%
+   * - CR-12
+     - The channel track budget counts no double-width clock tracks, and the tree's SLVT cells must count in the SLVT share
+     - low
+     - Routing had no overflow in any trial; the SLVT check counts every cell, the tree's included.
+     - global route overflow 0; ``make check-slvt``: 11.80% on run b43
+   * - CR-13
+     - "Up to four stages" is unclear beside the repeaters and own drivers, and the slew ratios are of maxima from one run
+     - low
+     - The four stages count drivers and repeaters from the gate to the tap; the ratios are of the latest edges over all register clock pins of run b43. Section 6.2 says so.
+     - \-
+

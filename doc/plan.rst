@@ -259,55 +259,118 @@ work drains and while the core reset is asserted, so that the synchronous
 reset reaches every branch. Every gate has ``scan_en`` as its test enable.
 Synthesis may add one level of leaf gates on register enables, no deeper.
 
-The insertion delay from ``core_clk`` to any sink is at most 380 ps at SS,
-budgeted as shown in the following table beside the latest path of the
-routed layout of run b26 on extracted routes.
+The insertion delay from ``core_clk`` to any sink is at most 380 ps at SS on
+extracted routes. The tree is designed to 350 ps at SS, so that about 25 ps
+of placement noise and the difference between placement estimates and
+extraction stay margin. Its stages and their SS budgets are given in the
+following table, beside the latest path of layout run b43 on extracted
+routes (the figures of release 1.1 are in the README).
 
-===================================================== =========== ===============
-Stage                                                 SS budget   Run b26, latest
-===================================================== =========== ===============
-Port to root buffer                                   \-          38.3 ps
-Trunk to the far corner (400 um)                      190 ps      \-
-Branch gate                                           30 ps       25.1 ps
-Distribution to leaf gates and SRAM taps              70 ps       272.4 ps
-Leaf gate or last buffer, and leaf net                50 ps       58.6 ps
-Margin for derate and imbalance                       40 ps       \-
-Total                                                 380 ps      394.4 ps
-===================================================== =========== ===============
+=========================================== ====================================== ========= ==========
+Stage                                       Cell and load                          SS budget Run b43
+=========================================== ====================================== ========= ==========
+Port to the root buffer's output            BUFx16f beside the port: three branch  40 ps     38.3 ps
+                                            gates and the ungated buffer
+Branch gate                                 ICGx5 beside the root, its wire to the 35 ps     31.1 ps
+                                            first node's drivers
+Trunk, gate to tap                          up to four BUFx24 stages, each a line  160 ps    167.7 ps
+                                            of at most 110 um
+Tap                                         BUFx24, up to 16 clusters within 40 um 40 ps     42.0 ps
+Cluster                                     BUFx24, up to 16 leaf gates and leaf   40 ps     48.3 ps
+                                            buffers within 30 um
+Leaf gate or leaf buffer, and its net       ICGx4 for up to 9 registers, BUFx12f   35 ps     33.3 ps
+                                            for up to 16, within 15 um
+Total                                                                              350 ps    360.7 ps
+=========================================== ====================================== ========= ==========
 
-The tree builder's distribution took eight levels, with detours where its
-branch points fell on SRAMs, so the trunk and distribution together used
-272 ps against 260 and the margin was gone (runs/clock_insertion.rst).
+The latest path of run b43 runs from the record gate east and then north to
+a cluster of head-pointer registers above the SRAM column at x = 156 um. Its
+trunk, tap and cluster stages are 7.7, 2.0 and 8.3 ps over their budgets, so
+the path is 10.7 ps over the design aim and 19.3 ps under the limit, which
+is less than the placement noise of the builder's tree. The limit applies to
+``core_clk``; the ``apb_clk`` tree, behind the slower edge that the
+constraints give its port, reaches its latest register at 299.1 ps in run
+b43.
 
-Clock buffers and gates are SLVT on M5 to M7 with a non-default rule. The SRAM
-clock pins hang on their branch ahead of the register leaves, which gives the
+Clock buffers and gates are SLVT cells, and clock nets are routed on M5 to
+M7; the nets that carry no register or leaf gate have a non-default rule of
+double width and spacing. The SRAM clock pins are taken off before the tree
+is built and tapped onto the inner tree cell of their branch that arrives
+nearest 40 ps ahead of the mean register, nearest first, which gives the
 SRAM inputs hold margin and the read paths setup margin.
 
-The tree is built as follows. The three branch gates (ICGx5) stand fixed
-beside the port under one root buffer, and the ungated registers (reset
-synchronizers and branch enables) hang on a second buffer there. The tree
-builder builds each branch from its gate with a skew bound of 40 ps. The SRAM
-clock pins are taken off before the tree is built and tapped onto the inner
-tree buffer of their branch that arrives nearest 40 ps ahead of the mean
-register. Leaf gates with over 8 registers are ICGx4. A leaf gate whose
-registers, at most 16, lie within a span of 25 um drives them without tree
-buffers, and every tree buffer whose edge is over 40 ps is upsized. The
-branch enables are registered, and the port reset opens the record and
-playback gates directly, so that the port registers behind them are cleared
-at the first edge of the reset from any power-up state.
+The tree is the project's own (``flow/clock_own.tcl``); the tree builder is
+not used. The three branch gates (ICGx5) stand fixed beside the port under
+one root buffer, and the ungated registers (reset synchronizers and branch
+enables) hang on a second buffer there. Each branch gate, the ungated
+buffer and a root buffer beside the ``apb_clk`` port drive a tree of fixed
+levels, built from the registers up:
 
-The tree builder balances each branch on its own, and the always-on branch,
-small and near the port, came out about 50 ps ahead of the other two. Delay
-buffers (BUFx4f) are put behind any branch gate whose registers arrive on
-average more than 10 ps ahead of the mean register, one at a time on
-placement estimates, so that the registers of all three branches share one
-mean arrival.
+- Leaf gates. Synthesis gives each leaf gate at most nine registers. A gate
+  whose registers lie more than 15 um apart is copied for each group of them
+  within 15 um, with the same clock, enable and test enable (``scan_en``)
+  nets as the original, and each gate stands at the middle of its group. A
+  gate of more than two registers is an ICGx4, of one or two an ICGx2. The
+  enable nets are repaired with the rest of the logic after the tree, and
+  the equivalence proofs take each gate as the enable of its registers.
+- Leaf buffers. The registers of a branch that no leaf gate drives are
+  driven in groups of up to 16 within 15 um by a BUFx12f each, so that every
+  register stands one cell behind the clusters, gated or not.
+- Clusters and taps. Leaf gates and leaf buffers in groups of up to 16 within
+  30 um are driven by a BUFx24 each, and clusters in groups of up to 16
+  within 40 um by a tap (BUFx24).
+- Trunk. The trunk's stages are the drivers and repeaters from the branch
+  gate to a tap. The clusters are cut top down by place, at the middle of each part's
+  box into four, or into two across a box more than twice as long as wide,
+  until a part needs at most six taps; a node over a small part hands its
+  taps up to its parent where the parent's fanout allows. Each node stands at
+  the point of its part's box nearest to its parent, moved half way to the
+  box's middle, so that every path runs one way in x and in y from the gate.
+  A child further than 60 um from its node gets a driver of its own beside
+  the node, so that its wire is a line rather than a branch of a star, and a
+  wire longer than 110 um gets repeaters.
+- Balance. The taps near the gate are reached up to 190 ps before the latest
+  one. Each tap whose registers are reached more than 20 ps before the latest
+  tap of the same clock, over all three branches and the ungated tree of
+  ``core_clk`` together, gets delay buffers (BUFx4f, about 17 ps each at SS)
+  ahead of it, in rounds on placement estimates once the SRAMs hang on the
+  tree and the non-default rule is set. The latest tap is not padded, so the
+  padding sets no insertion delay. The registers on port paths then lie
+  within 27.8 ps of their mean at every corner (sign-off run s5a), against
+  37.0 ps, although the padded taps are mostly cell delay and the far ones
+  mostly wire.
+
+Every tree cell is fixed on a free site at its place, at least 6 um from an
+SRAM's side and 1 um from the next tree cell, and the logic is legalized
+around it. Tree cells lined up against the SRAMs' sides, and a node's
+drivers side by side, put the static drop at 4.5% (runs/clock_insertion.rst).
+The branch gates are not moved to the trunk and have no copies, so each
+branch keeps its own gate and the idle ratio its meaning.
+
+The tree is sized by level, not by a slew aim. The sign-off holds the
+clock-pin slew to 60 ps at TT. On the routed tree of run b43 the latest
+edge over all register clock pins is 41.5 ps at TT and 47.9 ps at SS on
+extracted routes, and 63.4 ps at SS on the tree stage's placement estimates, so an edge at SS on
+estimates is about 1.32 times the extracted one, and 1.15 times that at TT.
+The limit of 60 ps at TT is thus about 91 ps at SS on estimates, and the tree
+stage holds register clock pins to 60 ps there (``CLOCK_SINK_SLEW_AIM``), a
+third under it. The inner nets, which reach no register pin, have no clock-pin limit, only
+Liberty's transition limits, which the electrical check holds. An edge slows
+the next BUFx24 by about 0.22 ps for each ps (25.3 ps at 10 ps and 31.8 ps at
+40 ps by its Liberty tables at SS), so the stage holds them to 80 ps
+(``CLOCK_INNER_SLEW_AIM``), which costs a stage up to about 15 ps over a
+sharp edge. The latest inner edges are at the cluster outputs, which is one
+cause of the cluster stage's overrun. The stage stops when either
+aim is missed. The builder's settings (``CLOCK_MAX_SLEW`` and the others)
+serve only the builder's tree, which ``CLOCK_OWN_TREE = 0`` restores as in
+release 1.0.
 
 A fixed trunk from the port to one tap in each of 4 by 4 regions, with the
 tree builder making only the trees below the taps, was tried in three forms
 and came out later than the tree builder's own tree (45 to 65 ps on the mean
-register). It stays in the flow behind ``CLOCK_TRUNK``, off by default, and
-the trials are recorded under runs/.
+register). It stays in the flow behind ``CLOCK_TRUNK`` with the builder's
+tree (``CLOCK_OWN_TREE = 0``), off by default, and the trials are recorded
+under runs/.
 
 6.3 Reset
 ---------

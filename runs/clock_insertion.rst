@@ -148,3 +148,145 @@ Register clock pin                                        394.4 ps
 The path runs east 95 um and back west 56 um at levels 2 to 4, and up and
 down between the gap at y = 233 um and the macro row above it three times
 below level 5, so about 80 ps of it is detour rather than distance.
+
+7 Own tree
+==========
+
+Release 1.1 replaces the tree builder's tree with the project's own, built
+by ``flow/clock_own.tcl`` and described in plan section 6.2: leaf gates
+copied by place, leaf buffers over the ungated registers, clusters and taps
+of up to 16 loads, and a trunk cut top down by place, with each node on the
+way from its parent to its part, a driver of its own for each far child and
+repeaters on long wires. Delay pads even out the taps. Every trial below was
+routed from the placement of commit 564ea10, which all of them share, and
+the latest register clock pin was read by ``make check-clock`` on extracted
+routes. Setup and hold are the flow's own, after the routed repair, at SS
+and FF; a dash marks a figure that was not recorded.
+
+===== ================================================== ======== ======= ======= ========= =======
+Run   Change                                             SS (ps)  TT (ps) FF (ps) WNS (ps)  Hold
+===== ================================================== ======== ======= ======= ========= =======
+b28   levels by bisection, trunk nodes at the middle of  411.3    333.4   \-      \-        \-
+      their parts, a feed buffer beside the gate
+b29   nodes nearest their parent, half way to the        386.3    302.5   265.9   \-        \-
+      middle; repeaters every 110 um; pads
+b30   b29 with up to six taps a node and the trunk kept  417.0    325.0   286.2   \-        \-
+      on M6 and M7
+b31   clusters (BUFx24) and taps of 16 within 40 um, up  375.2    298.7   259.8   \-        \-
+      to eight taps a node
+b32   b31, a driver of its own for a child beyond 30 um  365.1    292.4   256.6   \-        \-
+b33   b32 without the branch delay buffers               364.0    292.6   257.6   +6.7      +10.1
+b34   pads only where half a pad short                   365.6    294.1   259.0   +18.0     +10.0
+b35   own drivers beyond 60 um, up to six taps a node    360.6    285.2   249.2   +9.7      +10.0
+b36   b35 without the layer range of the trunk           355.2    281.0   245.4   +13.2     +10.0
+b37   b36 with ten balance rounds                        359.0    281.3   245.8   +4.8      +10.2
+b38   b37, 3 um from SRAM sides, 1 um between cells      357.8    285.0   249.5   -104.3    +10.1
+b39   b38 with a root buffer at apb_clk, slew check      359.0    286.6   250.9   -110.5    +10.1
+b40   b39 with scan_mode free at global route            358.5    286.0   250.4   +28.4     +10.1
+b41   b40, 6 um from SRAM sides                          365.7    284.7   249.0   +14.2     +10.0
+b42   b41 with a pad tolerance of 30 ps                  367.5    288.2   250.7   +29.5     +10.0
+b43   b41 with the pads placed after the wide rule       360.7    285.3   249.8   +27.3     +10.1
+===== ================================================== ======== ======= ======= ========= =======
+
+Run b43 is the configuration of commit 8e12e89 and 108f211. Partial sign-off
+runs were made on three of the trials, with ``signoff run --only`` into
+folders of their own, as listed in the following table. A fourth, on b34,
+was stopped and not used, because its build folder was rebuilt beneath it.
+
+===== ====== ==================================================================
+Run   Layout Result
+===== ====== ==================================================================
+s5a   b34    slack 36 of 36 (setup +25.1 ps, hold +7.0 ps), electrical 13 of 13,
+             power 4 of 4 (180.6 mW), clocks 16 of 16 (port skew 27.8 ps,
+             clock slew 28.9 ps); ir failed, VDD 4.53% and VSS 3.95%
+s5b   b38    ir failed, VDD 3.08% at a tap beside an SRAM, VSS passed
+s5c   b41    ir passed, VDD 2.80% and VSS 2.81%
+===== ====== ==================================================================
+
+7.1 Findings
+------------
+
+The first form (b28) had the tree's depth down to the registers, but its
+trunk nodes stood at the middle of their parts' boxes. A node's box often
+centred on an SRAM, so the node moved to the next gap or channel, and the
+latest path ran out and back: 267 um of wire for 93 um of distance in one
+case. Placing each node at the point of its part nearest its parent (b29)
+made every path run one way from the gate, and took 25 ps off.
+
+Legalization moved new tree cells up to 37 um out of full channels. Every
+tree cell is now fixed on a free site when it is made, and the logic is
+legalized around it (from b29 on). Padded taps came out 7 to 17 ps after the
+latest unpadded one until the pads were fixed cells too and were placed
+after the wide rule, which the estimates take into account (b43).
+
+A star of four edges of 55 to 85 um from one trunk node took 55 ps on
+extracted routes, where a line of 86 um took 38 ps, so each far child has a
+driver of its own (b32). Keeping the trunk nets on M6 and M7 made them 5 ps
+later than leaving them on M5 to M7 (b35 against b36). The branch delay
+buffers of the builder's flow delayed the whole always-on branch, far taps
+included (b32), and are not used with the own tree.
+
+With scan_mode held at 0 at global route, the scan output paths were first
+timed in the routed repair, which left one 110 ps short behind a chain of
+the smallest inverters (b38, b39). Global route now leaves scan_mode free as
+the routed repair does (b40).
+
+The static drop failed in run s5a at tree cells lined up against the SRAMs'
+sides in channel A, where a node stood beside its drivers and a tap beside
+its cluster (VDD 4.53% at 52.4 um, against 2.76% in release 1.0). Keeping the
+cells 3 um from the SRAMs' sides and 1 um apart brought VDD to 3.08% (s5b),
+and 6 um from the sides to 2.80% (s5c), at a cost of about 7 ps of insertion.
+A gap of 2 um between tree cells broke the stage's slew aim for the inner
+nets (88.1 ps against 80 ps at a leaf buffer's input) and was not routed.
+
+Before routing, about 25 forms were judged at the tree stage on placement
+estimates: fanouts of 8 to 16 for clusters and taps, 4 to 8 children a node,
+far-child distances of 30 to 80 um and spans of 30 to 60 um. Those estimates
+came within 5 ps of extraction once the trunk was free of out-and-back wires
+(b29: 381.1 ps estimated against 382.2 ps extracted on its latest unpadded
+path; b43: 363.0 ps against 360.7 ps).
+
+7.2 Latest paths
+----------------
+
+The latest path of run b43 is listed in the following table, as arrival at
+each cell's output on extracted routes at SS. Plan section 6.2 sets it
+against the stage budgets.
+
+=========================================== ============= =========
+Cell                                        Place (um)    Arrival
+=========================================== ============= =========
+Root buffer, BUFx16f                        3.2, 171.2    38.3 ps
+Record branch gate, ICGx5                   3.0, 172.0    69.4 ps
+Driver of the first node, BUFx24            63.1, 186.6   116.9 ps
+Repeater, BUFx24                            133.4, 182.5  151.9 ps
+Node, BUFx24                                156.0, 236.8  194.6 ps
+Node, BUFx24                                156.0, 288.6  237.1 ps
+Tap, BUFx24                                 156.0, 317.8  279.1 ps
+Cluster, BUFx24                             156.6, 328.9  327.4 ps
+Leaf gate, ICGx4                            156.4, 321.3  360.3 ps
+Register clock pin                                        360.7 ps
+=========================================== ============= =========
+
+The latest paths of the other routed trials are listed in the following
+table, by the arrival at the output of each stage, from the branch gate to
+the leaf gate. Where the latest sink sat behind delay pads, the latest path
+without pads is given, with the padded figure after it. The paths of runs
+b34, b35 and b37 to b40 were not kept.
+
+========= ========= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====================
+Run       Branch    Gate  1     2     3     4     5     Tap   Clus. Leaf  Latest (padded)
+========= ========= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====================
+b28       playback  59.1  83.0  136.3 237.6 277.4 \-    319.8 373.5 409.2 411.3
+b29       playback  66.5  106.1 166.2 206.7 254.7 288.2 323.3 353.0 380.9 382.2 (386.3)
+b30       record    67.2  112.4 158.8 199.5 260.5 \-    309.4 355.8 386.4 386.8 (417.0)
+b31       playback  66.2  107.9 162.8 208.4 255.5 \-    296.4 337.4 373.3 375.2
+b32       always-on 101.6 154.3 229.0 267.0 \-    \-    302.6 332.9 363.5 365.1
+b33       playback  70.0  114.3 153.8 210.4 244.4 \-    285.3 326.5 362.4 364.0
+b36       playback  69.9  114.0 152.0 196.8 236.0 \-    273.4 314.6 350.6 352.2 (355.2)
+b41       record    69.0  114.7 148.7 190.6 233.0 \-    275.1 322.7 355.8 356.1 (365.7)
+========= ========= ===== ===== ===== ===== ===== ===== ===== ===== ===== =====================
+
+Figures are in ps. In run b32 the always-on gate's figure is after its two
+branch delay buffers. The trunk of b28 had a feed buffer beside the gate
+(column 1).

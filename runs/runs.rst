@@ -87,7 +87,31 @@ b23   \-        b20, scan_in gated, buffers padded     +10.5    0      +10.1    
 b24   \-        b23, only clustered buffers padded     +8.5     0      +8.7     0         0     \-        \-
 b25   \-        b20, scan_in gated, straps at gap ends +14.6    0      +10.0    0         0     394.4     \-
 b26   a487498   b25, scan-in hold repair (sign-off s3) +14.6    0      +10.0    0         0     394.4     19,709 (69.45%)
+b28   \-        own tree, nodes at part middles        \-       \-     \-       0         \-    411.3     \-
+b29   \-        b28, nodes on the way, pads            \-       \-     \-       0         \-    386.3     \-
+b30   \-        b29, trunk on M6 and M7                \-       \-     \-       0         \-    417.0     \-
+b31   \-        clusters and taps of 16                \-       \-     \-       0         \-    375.2     \-
+b32   \-        b31, far children own drivers          \-       \-     \-       0         \-    365.1     \-
+b33   \-        b32, no branch delay buffers           +6.7     0      +10.1    0         \-    364.0     \-
+b34   \-        b33, pads only half a pad short        +18.0    0      +10.0    0         \-    365.6     \-
+b35   \-        drivers beyond 60 um, 6 taps           +9.7     0      +10.0    0         \-    360.6     \-
+b36   \-        b35, trunk on M5 to M7                 +13.2    0      +10.0    0         \-    355.2     \-
+b37   \-        b36, ten balance rounds                +4.8     0      +10.2    0         \-    359.0     \-
+b38   \-        b37, cells 3 um from SRAMs             -104.3   -104.3 +10.1    0         \-    357.8     \-
+b39   \-        b38, APB root, slew check              -110.5   -110.5 +10.1    0         \-    359.0     \-
+b40   \-        b39, scan_mode free at GR              +28.4    0      +10.1    0         \-    358.5     \-
+b41   \-        b40, cells 6 um from SRAMs             +14.2    0      +10.0    0         \-    365.7     \-
+b42   \-        b41, pad tolerance 30 ps               +29.5    0      +10.0    0         \-    367.5     \-
+b43   8e12e89   b41, pads after the wide rule          +27.3    0      +10.1    0         0     360.7     19,952 (69.75%)
 ===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
+
+Runs b28 to b43 were trials of the own clock tree of release 1.1, each
+from the placement of commit 564ea10, and are recorded in
+runs/clock_insertion.rst, section 7. Every one routed with no overflow; the
+router's violations were counted for run b43 only. Their TNS is 0 where the
+WNS is positive, and equals the WNS of the one scan output that failed in
+runs b38 and b39. Run b43 was built from the files of commits 8e12e89 and
+108f211 before they were committed.
 
 Runs b11 to b25 were trials of the static drop, port skew and clock
 insertion work on uncommitted files, each from the placement its change
