@@ -142,8 +142,8 @@ section 7.
    * - CR-3
      - 19.3 ps of margin to 380 ps is less than the 25 ps of placement noise that the plan gives
      - high
-     - Open. The trunk and cluster stages stay over budget in this release. The tree's cells stand fixed by place, and the release rebuild repeats run b43; the spread over other placements was not measured.
-     - ``make check-clock`` and ``make eco-clock`` in every ``make signoff``
+     - Open. The trunk and cluster stages stay over budget in this release. The release rebuild repeats run b43 (360.7 ps). Two placements at densities of 0.61 and 0.59 read 373.9 and 367.5 ps, so the margin over those three placements is 6.1 ps.
+     - ``make check-clock`` and ``make eco-clock`` in every ``make signoff``; runs b45 and b46
    * - CR-4
      - The inner aim of 80 ps costs up to 15 ps in each BUFx24 stage, not 14 ps in all, and Liberty's transition limits do apply
      - medium

@@ -286,8 +286,9 @@ Total                                                                           
 The latest path of run b43 runs from the record gate east and then north to
 a cluster of head-pointer registers above the SRAM column at x = 156 um. Its
 trunk, tap and cluster stages are 7.7, 2.0 and 8.3 ps over their budgets, so
-the path is 10.7 ps over the design aim and 19.3 ps under the limit, which
-is less than the placement noise of the builder's tree. The limit applies to
+the path is 10.7 ps over the design aim and 19.3 ps under the limit. Two
+placements at slightly different densities read 373.9 and 367.5 ps, so the
+margin over the placements tried is 6.1 ps. The limit applies to
 ``core_clk``; the ``apb_clk`` tree, behind the slower edge that the
 constraints give its port, reaches its latest register at 299.1 ps in run
 b43.

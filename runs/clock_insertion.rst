@@ -246,6 +246,24 @@ came within 5 ps of extraction once the trunk was free of out-and-back wires
 (b29: 381.1 ps estimated against 382.2 ps extracted on its latest unpadded
 path; b43: 363.0 ps against 360.7 ps).
 
+Two more runs moved the placement slightly, to see how far the own tree's
+insertion moves with it, as the builder's moved by about 25 ps. They changed
+only the placement density, 0.61 (run b45) and 0.59 (run b46) against 0.60,
+and were not kept. The latest register clock pin at SS is set beside run
+b43's in the following table.
+
+===== ================ ======== ======= ======= =========
+Run   Place density    SS (ps)  TT (ps) FF (ps) WNS (ps)
+===== ================ ======== ======= ======= =========
+b43   0.60             360.7    285.3   249.8   +27.3
+b45   0.61             373.9    297.7   259.3   +23.0
+b46   0.59             367.5    292.7   256.9   +17.1
+===== ================ ======== ======= ======= =========
+
+The three placements spread the insertion over 13.2 ps at SS, and all three
+stay under 380 ps, the latest by 6.1 ps. The margin against other
+placements is therefore smaller than run b43 shows.
+
 7.2 Latest paths
 ----------------
 

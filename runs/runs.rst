@@ -103,10 +103,13 @@ b40   \-        b39, scan_mode free at GR              +28.4    0      +10.1    
 b41   \-        b40, cells 6 um from SRAMs             +14.2    0      +10.0    0         \-    365.7     \-
 b42   \-        b41, pad tolerance 30 ps               +29.5    0      +10.0    0         \-    367.5     \-
 b43   8e12e89   b41, pads after the wide rule          +27.3    0      +10.1    0         0     360.7     19,952 (69.75%)
+b45   \-        b43 at place density 0.61              +23.0    0      +10.1    0         \-    373.9     \-
+b46   \-        b43 at place density 0.59              +17.1    0      +10.0    0         \-    367.5     \-
 ===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
 
 Runs b28 to b43 were trials of the own clock tree of release 1.1, each
-from the placement of commit 564ea10, and are recorded in
+from the placement of commit 564ea10, and runs b45 and b46 moved that
+placement slightly by its density; all are recorded in
 runs/clock_insertion.rst, section 7. Every one routed with no overflow; the
 router's violations were counted for run b43 only. Their TNS is 0 where the
 WNS is positive, and equals the WNS of the one scan output that failed in
