@@ -188,7 +188,8 @@ b42   b41 with a pad tolerance of 30 ps                  367.5    288.2   250.7 
 b43   b41 with the pads placed after the wide rule       360.7    285.3   249.8   +27.3     +10.1
 ===== ================================================== ======== ======= ======= ========= =======
 
-Run b43 is the configuration of commit 8e12e89 and 108f211. Partial sign-off
+Run b43 is the configuration of commits 8e12e89 and 108f211, and the
+release run of release 1.1 rebuilt it byte for byte (run b44). Partial sign-off
 runs were made on three of the trials, with ``signoff run --only`` into
 folders of their own, as listed in the following table. A fourth, on b34,
 was stopped and not used, because its build folder was rebuilt beneath it.

@@ -9,31 +9,39 @@ Own measurement scripts
 ---------
 
 The project's own scripts measure the targets that the sign-off command does
-not. ``make signoff`` runs them after the sign-off command. Their results on
-the layout of run b26 (commit a487498, sign-off run s3) are given in the
-following table.
+not. ``make signoff`` runs them after the sign-off command. Their results in
+the release run of release 1.1 (runs/signoff_release11.rst) on the base, run
+b44, whose final DEF is that of trial b43, are given in the following table.
 
 ====================== ============================= ============================================ ========
 Target                 Script                        Result                                       Verdict
 ====================== ============================= ============================================ ========
-SLVT share             ``scripts/slvt_share.tcl``    12,745 of 111,471 standard cells, 11.43%      pass
-Final utilization      ``scripts/utilization.tcl``   69.45% of the core (reported, no bar)         \-
-Clock insertion        ``scripts/clock_report.tcl``  394.4 ps at SS, 637 sinks over 380 ps         fail
-Idle power             ``scripts/idle_power.tcl``    2.920 of 65.698 mW at SS, 4.44%               pass
+SLVT share             ``scripts/slvt_share.tcl``    12,984 of 110,039 standard cells, 11.80%      pass
+Final utilization      ``scripts/utilization.tcl``   69.75% of the core (reported, no bar)         \-
+Clock insertion        ``scripts/clock_report.tcl``  360.7 ps at SS, 285.3 at TT, 249.8 at FF      pass
+Idle power             ``scripts/idle_power.tcl``    4.572 of 80.114 mW at SS, 5.71%               pass
 Scan shift             ``scripts/scan_shift.sh``     16 chains flushed                             pass
 Reset, four states     ``scripts/reset_x.sh``        control outputs known for 400 cycles          pass
 Reset, routed netlist  ``scripts/reset_x_gates.sh``  control outputs known for 400 cycles          pass
 Bump points            ``scripts/bump_sources.py``   192 VDD and 192 VSS points on their straps    pass
-Route margin           ``scripts/route_margin.tcl``  10,271 tracks over at an adjustment of 0.25   \-
 Routed layout (CI)     ``scripts/route_check.tcl``   0 violations, slack against pending           pass
 ====================== ============================= ============================================ ========
 
-The release run (runs/signoff_release.rst, section 4) gave the same results
-on run b27, whose layout is that of run b26, and ran the same scripts on the
-change-order revision (run e27) through ``make eco-measure``, ``make
-eco-clock`` and ``make eco-scan``: SLVT 11.44%, utilization 69.45%, idle
-power 4.43%, bump points pass, scan shift pass, routed-netlist reset pass,
-and clock insertion 394.4 ps at SS (fail, the base's frozen tree).
+The same scripts ran on the change-order revision (run e28) in the same call,
+through ``make eco-measure``, ``make eco-clock`` and ``make eco-scan``: SLVT
+11.82%, utilization 69.75%, idle power 5.69%, bump points pass, scan shift
+pass, routed-netlist reset pass, and clock insertion 360.7 ps at SS, 285.3
+ps at TT and 249.9 ps at FF (pass, the base's frozen tree).
+
+In release 1.0 (run b26, the tree builder's tree) the same scripts gave SLVT
+11.43%, utilization 69.45%, clock insertion 394.4 ps at SS (fail), idle
+power 4.44%, and passed the rest. The route margin (10,271 tracks over with a
+quarter of the tracks held back) was measured on run b26 and not again.
+
+The clock tree stage also checks the tree's edges on placement estimates at
+SS against the slew aims of plan section 6.2 (60 ps at register clock pins,
+80 ps at the inputs of the tree's own cells), and stops when either is
+missed. In run b44 the edges were 57.1 ps and 75.7 ps.
 
 The floorplan's utilization (63.0%, within a point of the target) is held by
 the floorplan check in CI. Clock insertion at TT and FF is measured by the
@@ -65,6 +73,8 @@ route_margin           missing database                                 ``route_
 drop_map               missing voltage files                            ``drop_map: FAIL missing /nonexistent/VDD.voltage.csv``
 scan_chains            the routed repair swapped a mode gate's inputs   ``13 core_clk 2144 record FAIL; trace: broken after ...``
 check_floorplan        the scan_mode gates, before the trace knew them   ``FAIL 16 chains from scan_in to scan_out ...: chain 0 breaks``
+clock tree slew check  inner aim held to 60 ps                          ``75.5 ps at clkown2_leaf_341 (aim 60)``, stage stopped
+clock tree slew check  2 um between tree cells                          ``88.1 ps at clkown2_leaf_112 (aim 80)``, stage stopped
 ====================== ================================================ ==============================================================
 
 The last two rows were failures on real layouts (run b26 and the CI

@@ -103,6 +103,7 @@ b40   \-        b39, scan_mode free at GR              +28.4    0      +10.1    
 b41   \-        b40, cells 6 um from SRAMs             +14.2    0      +10.0    0         \-    365.7     \-
 b42   \-        b41, pad tolerance 30 ps               +29.5    0      +10.0    0         \-    367.5     \-
 b43   8e12e89   b41, pads after the wide rule          +27.3    0      +10.1    0         0     360.7     19,952 (69.75%)
+b44   542ade0   release 1.1 (sign-off s6), b43 rebuilt +27.3    0      +10.1    0         0     360.7     19,952 (69.75%)
 b45   \-        b43 at place density 0.61              +23.0    0      +10.1    0         \-    373.9     \-
 b46   \-        b43 at place density 0.59              +17.1    0      +10.0    0         \-    367.5     \-
 ===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
@@ -122,6 +123,11 @@ gave, and are recorded in runs/static_drop.rst, runs/port_skew.rst and
 runs/clock_insertion.rst. Their area was not recorded. The tree-stage trials
 of a fixed clock trunk (t1 to t3) stopped before routing and are in
 runs/clock_insertion.rst as well.
+
+Run b44 is the release run of release 1.1 from a clean clone of commit
+542ade0 at 8 threads (runs/signoff_release11.rst). Its final DEF is that of
+trial b43 byte for byte. Sign-off runs s6 (base) and se5 (revision, run
+e28) passed on it.
 
 Run b27 is the release run's rebuild of the base from a clean clone of
 commit adfb744 at 8 threads (runs/signoff_release.rst). Its final DEF and
@@ -157,7 +163,9 @@ tree fixes (runs f1 to b9), the sign-off runs with their misses (runs s1
 and s2), the static drop, port skew and clock insertion work (runs b11 to
 b26), the third sign-off run (s3), the change-order rounds (eco1 to eco3,
 se1 to se3, e26), the release run (b27, e27, s4 and se4), the own
-measurement scripts and the landing checks. The file runs/signoff.csv holds
-the main figures as the sign-off command wrote them with ``--record``: the
-rows of ``rse`` are those of run s3, which run s4 repeated unchanged, and
-the rows of ``rse_eco`` are those of run se4.
+measurement scripts and the landing checks. The release run of release 1.1 (b44, e28, s6
+and se5) has a record of its own, as has the own clock tree (runs b28 to
+b46, in the clock insertion record). The file runs/signoff.csv holds the
+main figures as the sign-off command wrote them with ``--record``: the rows
+of ``rse`` are those of run s6, and the rows of ``rse_eco`` those of run
+se5.
