@@ -10,24 +10,20 @@ Dianthus-RSE integration notes
 =======
 
 Dianthus-RSE is delivered as one hardened block, top module ``rse``, in
-ASAP7. It holds 111,471 standard cells and 24 ``fakeram7_64x256`` SRAMs
-(run b26). Two revisions are delivered. The base (run b26) goes into the
-first stepping. The change-order revision (run e26) goes into the second
+ASAP7. It holds 110,039 standard cells and 24 ``fakeram7_64x256`` SRAMs
+(run b44). Two revisions are delivered. The base (run b44) goes into the
+first stepping. The change-order revision (run e28) goes into the second
 stepping, where the playback bus leaves the west edge for the south edge and
 the egress and completion ports get a longer external delay. The clock tree,
 the SRAM placement and every other pin are the same in both.
 
-The routed repair stage of run b26 was run a second time after the first
-measurements of that run, to repair hold on the paths from ``scan_in`` to
-the first flops of the chains (section 6). It added 12 hold buffers, which
-took the block from 111,459 to 111,471 standard cells, and changed no clock
-cell. The change-order revision and the views were made again after it.
-
-Release 1.0 was built by one ``make signoff`` from a clean clone of commit
-adfb744 (runs b27 and e27). Its final DEFs are those of runs b26 and e26
-byte for byte, so every figure of this document that names run b26 or e26
-describes the released layouts. The sign-off command passed both: run s4 on
-the base and run se4 on the revision (section 11).
+Release 1.1 was built by one ``make signoff`` from a clean clone of commit
+542ade0 (runs b44 and e28), with the project's own clock tree (plan section
+6.2) in place of the tree builder's. The sign-off command passed both: run
+s6 on the base and run se5 on the revision (section 11). Release 1.0 (commit
+adfb744, runs b27 and e27) had the builder's tree and a clock insertion of
+394.4 ps; a top built to that figure must take the figures of this document
+instead.
 
 The outline is given in the following table. Coordinates in this document
 are in um from the south-west corner of the die.
@@ -117,41 +113,35 @@ against the register nearest that mean. In both modes of the base these are
 ``u_playback.bank_wdata[2][33]$_DFFE_PP_`` for ``core_clk`` and the same
 register for ``apb_clk``. The written file keeps ``set_driving_cell``.
 
-2.5 Views of runs b26 and e26, and of the release
--------------------------------------------------
+2.5 Views of release 1.1
+------------------------
 
-``make views THREADS=8`` wrote the views of the base (run b26) and of the
-revision (run e26) in 2 minutes 59 seconds together, in 18 layout sessions of
-4 threads each, after the second repair pass of run b26, and the check
-passed all 15 views of each. The views take about 550 MB for each
-revision. In the release run (runs b27 and e27) ``make views`` took 157 s,
-the check passed all 15 views of each revision again, and every model
-session reported the same slack.
+``make views THREADS=8`` wrote the views of the base (run b44) and of the
+revision (run e28) in the release run, in 221 s together, in 18 layout
+sessions of 4 threads each, one corner a session, and the check passed all
+15 views of each revision.
 
 The slack that each model session reported is given in the following table.
 It rests on the single extraction and on the SRAM's typical view (section 9).
-The sign-off figures are the reference: setup +16.2 ps and hold +7.3 ps for
-the base (runs s3 and s4), +12.8 ps and +7.6 ps for the revision (run se4).
+The sign-off figures are the reference: setup +32.5 ps and hold +7.5 ps for
+the base (run s6), +15.5 ps and +7.5 ps for the revision (run se5).
 
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    Revision     Revision
               WNS (ps)     WNS (ps)     setup WNS    hold WNS
                                         (ps)         (ps)
 ====== ====== ============ ============ ============ ============
-func   SS     +23.1        +12.1        +24.2        +11.5
-func   TT     +134.4       +15.9        +101.2       +15.9
-func   FF     +177.1       +9.1         +141.9       +9.1
-shift  SS     +4,796.8     +12.1        +4,796.8     +11.5
-shift  TT     +5,198.3     +15.9        +5,198.3     +15.9
-shift  FF     +5,416.3     +9.1         +5,416.3     +9.1
+func   SS     +27.3        +22.2        +27.3        +21.8
+func   TT     +130.8       +14.3        +99.8        +14.2
+func   FF     +168.7       +4.4         +132.9       +4.3
+shift  SS     +4,785.3     +22.2        +4,790.6     +21.8
+shift  TT     +5,193.4     +14.4        +5,197.2     +14.3
+shift  FF     +5,409.0     +4.4         +5,411.6     +4.3
 ====== ====== ============ ============ ============ ============
 
-Before the second repair pass the shift mode missed hold by up to 24.1 ps
-(FF) on the paths from ``scan_in`` through the ``scan_mode`` gates to the
-first flops of chains 1 to 4. The functional constraints hold ``scan_mode``
-at 0, which blocks these paths at the gates, so no repair stage had seen
-them. The routed repair now times them with ``scan_mode`` free, and its 12
-hold buffers on them cleared the misses in both revisions.
+The model sessions read the hold at FF 3 ps under the sign-off's, with the
+clock tree's latency as the views carry it. A top that times against the
+views keeps that margin in hand.
 
 3 Pins
 ======
@@ -159,10 +149,11 @@ hold buffers on them cleared the misses in both revisions.
 3.1 Base revision
 -----------------
 
-The pins of the base are listed by edge in the following table, from the
-final DEF of run b26. Positions run along the edge, in y on the west and east
-edges and in x on the north edge. Pins on the west and east edges are on M4
-and M6, and pins on the north edge on M5 and M7. The south edge has no pin.
+The pins of the base are listed by edge in the following table, from the final
+DEF of run b44, where they are those of run b26 of release 1.0. Positions run
+along the edge, in y on the west and east edges and in x on the north edge.
+Pins on the west and east edges are on M4 and M6, and pins on the north edge
+on M5 and M7. The south edge has no pin.
 
 ====== ======================================= ====== ===== =====================
 Edge   Ports                                   Dir    Bits  Position (um)
@@ -219,12 +210,13 @@ and 5.1.
 -------------------------
 
 In the revision the 259 ``pb_*`` pins (``pb_tdata[255:0]``, ``pb_tvalid``,
-``pb_tlast`` and ``pb_tready``) stand on the south edge on M5, on every
-fourth track from the core's west edge, in the order that they had up the
-west edge, turned round the south-west corner. Every other pin stays where
-the table of section 3.1 gives it. The west and south edges of the revision
-are listed in the following table, from the final DEF of run e26. Positions
-run in y on the west edge and in x on the south edge.
+``pb_tlast`` and ``pb_tready``) stand on the south edge on M5, on every fourth
+track from the core's west edge, in the order that they had up the west edge,
+turned round the south-west corner. Every other pin stays where the table of
+section 3.1 gives it. The west and south edges of the revision are listed in
+the following table, from the final DEF of run e28, where they are those of
+run e26 of release 1.0. Positions run in y on the west edge and in x on the
+south edge.
 
 ====== ======================================= ====== ===== =====================
 Edge   Ports                                   Dir    Bits  Position (um)
@@ -278,38 +270,41 @@ apb_clk     north, x = 161.360, M7  10 ns       10 ns
 
 The insertion delay of ``core_clk`` from its pin to its 32,183 sinks (32,159
 register clock pins and 24 SRAM clock pins) is given in the following table.
-It was measured by ``make check-clock`` on the layout of run b26 before its
-second repair pass (section 1), on extracted routes with the 5% derates, one
-corner a session, and the release run measured the same figures on the
-final layout (run b27). The revision keeps the tree, and ``make eco-clock``
-read 394.4 ps at SS, 309.8 ps at TT and 267.6 ps at FF on it (run e27). Early and late are the arrivals that hold and setup use.
+It was measured by ``make check-clock`` on the base of release 1.1 (run b44)
+on extracted routes with the 5% derates, one corner a session. The revision
+keeps the tree, and ``make eco-clock`` read 360.7 ps at SS, 285.3 ps at TT and 249.9 ps at FF on it (run e28). Early
+and late are the arrivals that hold and setup use.
 
 ====== ============= ============= ============= ============= ===============
 Corner Early mean    Late lowest   Late mean     Late highest  Sinks over
        (ps)          (ps)          (ps)          (ps)          380 ps
 ====== ============= ============= ============= ============= ===============
-SS     287.6         280.1         337.5         394.4         637
-TT     224.2         217.6         261.2         309.6         0
-FF     190.5         184.6         221.2         267.4         0
+SS     283.8         234.2         334.0         360.7         0
+TT     224.5         185.9         262.8         285.3         0
+FF     194.0         161.6         226.5         249.8         0
 ====== ============= ============= ============= ============= ===============
 
-The SRAM clock pins arrive between 280.1 and 331.6 ps (late) at SS. The
+The SRAM clock pins arrive between 234.2 and 323.6 ps (late) at SS. The
 specification allows at most 380 ps, so that the block matches the
-top-level spine, and the SS figure misses it (section 11). The latest sinks
-at SS are egress and drive queue registers.
+top-level spine, and every corner meets it. The latest sinks at SS are
+drive queue head pointers above the SRAM column at x = 156 um. Two
+placements of slightly different density read 373.9 and 367.5 ps at SS
+(runs/clock_insertion.rst, section 7), so the figure can move by about
+13 ps if the block is laid out again.
 
-The tree builder balances each of the three branches (record, playback and
-always-on) on its own. Delay buffers (BUFx4f) are then put behind any branch
-gate whose registers arrive more than 10 ps ahead of the mean register, so
-that all three branches share one mean arrival. In run b26 the clock tree
-stage put three behind the always-on gate and one behind the playback gate.
+The tree is the project's own (plan section 6.2). Each of the three branch
+gates (record, playback and always-on), the ungated registers and the
+``apb_clk`` port drive a tree of fixed levels, and delay buffers ahead of
+the early taps bring the register clock pins of ``core_clk`` to between
+292.7 and 360.7 ps (late) at SS, 99% of them after 309.3 ps.
 
 The port budgets of section 7 count from the mean register arrival, midway
-between early and late, which these figures put at 312.6 ps at SS, 242.7 ps
-at TT and 205.9 ps at FF. The top's registers that face the block's ports
+between early and late, which these figures put at 308.9 ps at SS, 243.7 ps
+at TT and 210.3 ps at FF. The top's registers that face the block's ports
 must be clocked that much later than the ``core_clk`` pin, so that the
-budgets hold as written. The insertion of ``apb_clk`` was not measured by
-the project. The timing models carry it.
+budgets hold as written. The ``apb_clk`` tree reaches its latest register
+at 299.1 ps at SS on the same layout (a project measurement outside
+``make check-clock``); the timing models carry it.
 
 5 Resets
 ========
@@ -350,11 +345,11 @@ port, so none of them is a port register of that mode. ``scan_en`` and
 ``scan_mode`` are held constant in each mode and are not timed as data, so
 the top must switch them only between modes.
 
-The chains of run b26 are given in the following table. Lengths and polarity
-are from the shift simulation of its routed netlist (``make check-scan``),
-which flushed all 16 chains in 2,659 cycles, and the lengths agree with the
-stitch report. An inverting chain delivers the complement of the bit
-shifted in.
+The chains of run b44, the same as in run b26 of release 1.0, are given in the
+following table. Lengths and polarity are from the shift simulation of its
+routed netlist (``make check-scan``), which flushed all 16 chains in 2,659
+cycles, and the lengths agree with the stitch report. An inverting chain
+delivers the complement of the bit shifted in.
 
 ====== ========== ======= ========== ====== ========== ======= ==========
 Chain  Clock      Flops   Inverting  Chain  Clock      Flops   Inverting
@@ -446,18 +441,20 @@ Rows (k)        VDD pads, x (um)             VSS pads, x (um)
 1, 3, 5, 7      51.36, 137.76, 224.16        5.16, 91.56, 177.96
 =============== ============================ ============================
 
-With this array, sign-off run s3 on run b26 read the static drop at SS given
-in the following table, against a limit of 3% on each rail. The run
-``signoff run --only power,ir`` on run b25, which has the grid and the cells
-of run b26 without the 12 hold buffers of its second repair pass, read the
-same figures.
+With this array, sign-off run s6 on the base of release 1.1 (run b44) read
+the static drop at SS given in the following table, against a limit of 3%
+on each rail. Sign-off run se5 on the revision (run e28) read the same figures.
 
 ====== ========= ========= =============================================
 Rail   Worst     Median    Worst pin, at (um)
 ====== ========= ========= =============================================
-VDD    2.76%     1.09%     leaf clock buffer, (58.91, 81.27)
-VSS    2.57%     0.84%     leaf clock buffer, (177.66, 182.52)
+VDD    2.77%     1.18%     trunk driver of the clock tree, (64.48, 187.11)
+VSS    2.89%     0.92%     cluster buffer of the clock tree, (10.31, 196.56)
 ====== ========= ========= =============================================
+
+The worst pins are clock tree cells, which switch every cycle. The tree
+keeps its cells 6 um from the SRAMs' sides and 1 um apart (plan section
+6.2), because cells lined up against the SRAMs dropped 4.5%.
 
 A top with another bump array or a finer one must compute the drop again.
 The whole drop limit belongs to this block, since it is one level.
@@ -495,37 +492,38 @@ The block relies on the following rules at its ports:
 11 Open items
 =============
 
-Sign-off run s4 on the base (run b27) passed all 27 checks that apply in a
-clean clone, and run s3 on the same layout all 28 with the lock check.
-Sign-off run se4 on the revision (run e27) passed all 28 checks that apply,
-the frozen tree, outline, pins and logic and the goal on changed instances
-(27 of at most 3,372) among them (runs/signoff_release.rst). Release 1.0 is
-marked with the items in the following table open, with their figures and
-the run that gave them, so the block is not signed off against the
-statement of work as a whole, and ``signoff run --release``, which fails
-any open item, was not run.
+Sign-off run s6 on the base (run b44) passed all 28 checks that apply, the
+lock check included, and run se5 on the revision (run e28) all 29, the
+frozen tree, outline, pins and logic and the goal on changed instances (27
+of at most 3,372) among them (runs/signoff_release11.rst). No item is open
+in the pending list, and every own measurement passes, clock insertion
+included, so release 1.1 is signed off against the statement of work as a
+whole. ``signoff run --release`` was not run on it: it compares its figures
+with the record that the release run wrote, and needs a full run of each
+configuration of its own.
+
+The items in the following table pass with the least margin, with their
+figures and the run that gave them.
 
 =============================== ===================================== ========== =====================
 Item                            Figure                                Run        Limit
 =============================== ===================================== ========== =====================
-Clock insertion                 394.4 ps at SS, 637 sinks over        b27, e27   380 ps
-                                380 ps, in both revisions
-Surviving mutants               27 of 30 and 18 of 20 caught, five    s4, se4    bars met
+Clock insertion                 360.7 ps at SS in both revisions;     b44, e28   380 ps
+                                373.9 and 367.5 ps on two other
+                                placements
+Static drop, VSS                2.89% at SS in both revisions         s6, se5    3%
+Hold, func, FF                  +7.5 ps in both revisions             s6, se5    0 ps
+Surviving mutants               27 of 30 and 18 of 20 caught, five    s6, se5    bars met
                                 survivors kept as known misses
 =============================== ===================================== ========== =====================
 
-The clock insertion moved between 390 and 415 ps at SS with the placement
-over runs b11 to b25, and every change to the tree tried so far made it
-later. The base's other misses of run s2, the static drop and the port
-skew, passed in sign-off run s3 (section 8.2 for the drop).
-
-The revision's sign-off gave +12.8 ps of setup at SS (``egr0_tready``
-through a clock gate's enable, with the 52% budget) and +7.6 ps of hold,
-against +16.2 ps and +7.3 ps on the base, and the same static drop (2.76%
-and 2.57%). The top-level spine must match the measured 394.4 ps at SS, not
-the specification's 380 ps, in both steppings.
+The revision's sign-off gave +15.5 ps of setup at SS (``cpl0_tdata[9]``,
+with the 52% budget) and +7.5 ps of hold, against +32.5 ps and +7.5 ps on
+the base, and the same static drop (2.77% and 2.89%). The top-level spine
+must match the insertion of section 4.2 (360.7 ps at SS) in both steppings.
 
 Beyond these, the views themselves have the limits stated in sections 2.2,
 2.3 and 9. The SPEF files hold one nominal extraction under three names,
-``scan_en`` has no arc in the models, the insertion of ``apb_clk`` is not
-measured, and timing through the SRAMs rests on their typical view.
+``scan_en`` has no arc in the models, the insertion of ``apb_clk`` was read
+once outside ``make check-clock`` (section 4.2), and timing through the
+SRAMs rests on their typical view.

@@ -10,52 +10,134 @@ the first stepping, and a change-order revision for the second, which moves
 the playback pins to the south edge and gives the egress and completion
 ports 52% of the period in external delay.
 
-![Routed layout of run b26](runs/images/routed_b26.png)
+![Routed layout of run b44](runs/images/routed_b44.png)
 
-The change-order revision (run e26) is drawn in `runs/images/routed_e26.png`,
-and the static drop of sign-off run s3 in `runs/images/drop_s3.png`. The
-release run rebuilt both layouts byte for byte (runs b27 and e27), so the
-pictures show the released layouts.
+The layout shown is the base of release 1.1 (run b44). Its clock tree's
+trunk and taps are drawn over the floorplan in
+`runs/images/clock_tree_b44.png`, and the change-order revision (run e28) in
+`runs/images/routed_e28.png`.
 
 ## Status
 
-Release 1.0 is marked (section Release 1.0). One `make signoff` from a
-clean clone of commit adfb744 built both revisions and their views, and the
-sign-off command passed both: `SIGNOFF PASS rse: 27 passed` on the base (run
-s4) and `SIGNOFF PASS rse_eco: 28 passed` on the change-order revision (run
-se4). `make signoff` itself ended with 15 of its 16 steps passed and a
-non-zero exit, because the project's own clock insertion check fails. One
-target of the statement of work is missed by both revisions and stays open in
-`signoff/pending`: the clock insertion at SS is 394.4 ps against 380 ps,
-because the tree builder detours around the macro array (cause and attempts
-in `runs/clock_insertion.rst`); the revision keeps the base's tree frozen, as
-the change order requires. The block is therefore released with that miss
-listed, and is not signed off against the statement of work as a whole.
-`signoff run --release` was not run, since its release bars fail every open
-item in `signoff/pending`, and two are open (clock insertion and the five
-known surviving mutants).
+Release 1.1 is marked (section Release 1.1). One `make signoff` from a clean
+clone of commit 542ade0 built both revisions and their views, and the
+sign-off command passed both: `SIGNOFF PASS rse: 28 passed` on the base (run
+s6) and `SIGNOFF PASS rse_eco: 29 passed` on the change-order revision (run se5), the lock check
+included. `make signoff` ended with all 18 of its steps passed. The clock tree is now the project's own,
+designed by stage against the floorplan (plan section 6.2), and every sink
+of `core_clk` is reached within 380 ps at SS, TT and FF in both revisions
+(360.7 ps at SS). `signoff/pending` is empty. `signoff run --release` was not run: the sign-off command refuses it beside `--record`, and a release run compares its figures with the record, so it takes two more full runs after this one, which did not fit in this round of work.
+
+Release 1.0 (commit adfb744, runs b27, e27, s4 and se4) had the tree
+builder's tree and missed the clock insertion (394.4 ps at SS); it is kept
+below for reference.
 
 The RTL is frozen at commit 934d7ec. The core outline (242.244 by 339.12 um,
 die 246.564 by 343.44 um) is fixed. Runs are listed in `runs/runs.rst`, and
-the release run in `runs/signoff_release.rst`.
+the release runs in `runs/signoff_release11.rst` (1.1) and
+`runs/signoff_release.rst` (1.0).
 
 | Item | State |
 |---|---|
-| Specification, interface, review record, protocol models | closed |
+| Specification, interface, review record, protocol models | closed; clock structure reviewed (review record, section 2) |
 | RTL, all units at full size | closed, frozen |
 | Testbench, 12 runs, coverage and mutants | closed; five surviving mutants listed with their effect in plan 9.2 |
-| Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, no router violation |
-| Base sign-off | closed: run s4 gives SIGNOFF PASS, 27 checks, lock passed in the working tree (`runs/signoff_release.rst`) |
-| Static drop, port skew | closed since run s3 (`runs/static_drop.rst`, `runs/port_skew.rst`) |
-| Clock insertion | open in both revisions: 394.4 ps at SS against 380 ps (`runs/clock_insertion.rst`) |
-| Own measurements | all run by `make signoff`; clock insertion misses at SS (`runs/own_checks.rst`) |
-| Change-order revision | closed: built by `make eco`, compared, proved equivalent, measured, and run se4 gives SIGNOFF PASS, 28 checks, frozen tree, outline, pins and logic kept (`runs/eco_rounds.rst`) |
+| Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, own clock tree, no router violation |
+| Base sign-off | closed: run s6 gives SIGNOFF PASS, 28 checks, lock included (`runs/signoff_release11.rst`) |
+| Static drop, port skew | closed: 2.77% and 2.89% at SS, port skew 19.4 ps at SS (run s6) |
+| Clock insertion | closed in both revisions: 360.7 ps at SS against 380 ps (`runs/clock_insertion.rst`, section 7) |
+| Own measurements | all pass in `make signoff` (`runs/own_checks.rst`) |
+| Change-order revision | closed: built by `make eco`, compared, proved equivalent, measured, and run se5 gives SIGNOFF PASS, 29 checks, frozen tree, outline, pins and logic kept |
 | Hand-off views and integration notes | closed: built by `make views` for both revisions in the release run; `doc/integration.rst` |
-| Release 1.0 | marked with the clock insertion miss listed; `signoff run --release` not run |
+| Release 1.1 | marked; `signoff run --release` not run (section Release 1.1) |
+
+## Release 1.1
+
+Release 1.1 is made of the two revisions in the following table. Both were
+built and signed off by one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+from a clean clone of commit 542ade0 into an empty build folder (the release
+run, `runs/signoff_release11.rst`). The base's final DEF is that of trial
+b43 byte for byte.
+
+| Revision | Stepping | Layout | Sign-off | Commit | Verdict |
+|---|---|---|---|---|---|
+| Base | first | b44 | s6 | 542ade0 | `SIGNOFF PASS rse: 28 passed` |
+| Change order | second | e28 | se5 | 542ade0 | `SIGNOFF PASS rse_eco: 29 passed` |
+
+The targets of the statement of work and of the change order are set
+against the figures of the release run in the following table. Every figure
+is from the release run on commit 542ade0. Timing is from the sign-off
+command, on extracted parasitics, at SS for setup and at SS and FF for hold,
+with 5% derates and the SRAM's typical-only view, so paths through the SRAMs
+are estimates. The own measurements (make targets in the last column) ran in
+the same `make signoff` call.
+
+| Target | Limit | Base | Revision | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 740.7 ps; revision with 52% budgets on egr and cpl | WNS +32.5 ps, both modes | WNS +15.5 ps, both modes (`cpl0_tdata[9]`, with the 52% budget) | s6, se5 |
+| Hold at SS and FF | 0 ps or more | +7.5 ps | +7.5 ps | s6, se5 |
+| Record throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | bench in s6, se5 |
+| Playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | bench in s6, se5 |
+| Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | bench in s6, se5 |
+| Bench coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | s6, se5 |
+| Mutants | 85% of 30 and 70% of 20 | 27 of 30, 18 of 20; five known misses in plan 9.2 | 27 of 30, 18 of 20 | s6, se5 |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 runs | 24 of 24 runs | s6, se5 |
+| Equivalence, routed netlist to RTL | proved | proved | proved, by sign-off and `make eco-equiv-check` | s6, se5 |
+| Size | about 80,000 cells, 24 SRAMs | 78,258 synthesized cells, 24 SRAMs | same synthesized netlist | s6, se5 |
+| Utilization | 63% at the floorplan | 63.0% at the floorplan, 69.75% final | 69.75% final | `make check-utilization`, `make eco-utilization` |
+| Outline | 1.4:1, north-south longer, die at most 84,680 um2 | 242.244 x 339.12 um core, 84,679.9 um2 die | unchanged | s6, se5 frozen |
+| Cells added or moved | 3% of the base's instances | n/a | 27 of 110,063 (0.02%), 48 resized, none removed | `make eco-compare`, se5 goal |
+| SRAMs, clock tree, other pins | unchanged in the revision | n/a | 24 SRAMs and 1,538 pins unchanged; tree, outline and logic frozen | `make eco-compare`, se5 frozen |
+| Playback pins | west half of the south edge | west edge | 259 pins from 2.172 to 51.708 um on the south edge | `make eco-compare` |
+| SLVT share | 35% of instances | 11.80% of 110,039 | 11.82% of 110,059 | `make check-slvt`, `make eco-measure` |
+| Signal layers | M1 to M7; M8, M9 power | M2 to M7; M8, M9 power only | same | b44, e28 |
+| Global-route overflow | 0 | 0 tracks | incremental route with no overflow | b44, e28 |
+| Router DRC and antennas | clean | 0 and 0 | 0 and 0 | b44, e28 |
+| DRC and LVS of the GDS | clean | pass | pass | s6, se5 |
+| Clock insertion | 380 ps | 360.7 ps at SS, 285.3 at TT, 249.8 at FF | 360.7 ps at SS, 285.3 at TT, 249.9 at FF | `make check-clock`, `make eco-clock` |
+| Port skew at port registers | 5% of the period (37.0 ps) | all 16 clock items pass, 19.4 ps at SS | all 16 clock items pass, 19.4 ps at SS | s6, se5 |
+| Idle power | 15% of full load | 5.71% at SS | 5.69% at SS | `make check-idle-power`, `make eco-measure` |
+| Static IR drop | 3% per rail | VDD 2.77%, VSS 2.89% at SS | VDD 2.77%, VSS 2.89% at SS | s6, se5 |
+| Bump points of the drop | on the layout's M9 straps | 192 VDD, 192 VSS pass | 192 VDD, 192 VSS pass | `make check-bumps`, `make eco-measure` |
+| Power at the workload | none | 179.6 mW at SS | 179.7 mW at SS | s6, se5 |
+| Scan chains | 16, flushed in simulation | 16 of 16 | 16 of 16 | `make check-scan`, `make eco-scan` |
+| Reset, four states | no control output unknown after reset | RTL and routed netlist pass | routed netlist passes | `make reset-check`, `make reset-check-gates` |
+
+The deliverables are listed in the following table.
+
+| Deliverable | State |
+|---|---|
+| RTL and the bench | in `rtl/`, `tb/`, frozen at commit 934d7ec |
+| Specification, interface, review record | `doc/plan.rst`, `doc/interface.rst`, `doc/design_review.rst` |
+| Integration notes | `doc/integration.rst`: outline, pins by edge, clocks and insertion, resets, scan, port budgets, power grid and bumps, open items, for both revisions |
+| GDS, LEF, Liberty (SS, TT, FF, each mode), netlist, SPEF, SDC | built by `make views` into `build/views/base` and `build/views/eco` in the release run; the view check passed all 15 views of each; not committed |
+| Sign-off reports | built into `build/signoff/rse` and `build/signoff/rse_eco`; excerpts in `runs/signoff_release11.rst` |
+| Layout pictures | `runs/images/routed_b44.png`, `runs/images/clock_tree_b44.png`, `runs/images/routed_e28.png` |
+
+What is not judged or stays weak:
+
+- The clock insertion is 19.3 ps under 380 ps in the released layout, but
+  two placements of slightly different density read 373.9 and 367.5 ps, so
+  about 6 ps remain if the block is laid out again (`runs/clock_insertion.rst`,
+  section 7). The tree's trunk and cluster stages are over their budgets in
+  plan section 6.2 (360.7 ps against the design aim of 350 ps).
+- The static drop on VSS is 2.89% against 3%, closer than in release 1.0
+  (2.57%), because the own tree's larger buffers draw more current.
+- Five surviving mutants stay as known weaknesses, four with no effect at the
+  pins and one that moves a drive's eligibility by two cycles, which the
+  interface leaves free (plan section 9.2). The sign-off bars are met.
+- `signoff run --release` was not run on either configuration. It cannot run beside `--record`, and it compares its figures with the record that this release run wrote, so it needs a full sign-off run of each configuration after it (about 75 minutes each).
+- The sign-off DRC ran on 175 of the die's 875 windows, its own sample, and
+  left 137,441 (s6) and 137,682 markers (se5) in 14 rules that stock blocks
+  break too unjudged. The SRAMs are black boxes there.
+- The SRAMs have a typical-only view, so paths through them, their power and
+  their share of the drop are estimates. The SPEF views hold one extraction
+  under three corner names, since the platform has a single extraction model.
 
 ## Release 1.0
 
-Release 1.0 is made of the two revisions in the following table. Both were
+Release 1.0 is superseded by release 1.1 and kept here as it was marked.
+It is made of the two revisions in the following table. Both were
 built and signed off by one `make signoff THREADS=8 SIGNOFF_ARGS=--record`
 from a clean clone of commit adfb744 into an empty build folder (the release
 run, 2 hours 32 minutes). The flow files are those of commit a487498, and the
@@ -170,8 +252,8 @@ models, the four tools listed in `tools/README.rst`, and the sign-off command
 | `make synth` | synthesized netlist in `build/synth` |
 | `make place` | floorplan, power grid, scan, placement and repair, with pictures |
 | `make groute` | global route of the placement, for judging the floorplan |
-| `make route` | clock tree, global and detailed routing, routed repair |
-| `make gds` | fill, final views, GDS and the routed picture |
+| `make route` | clock tree (the project's own, plan section 6.2), global and detailed routing, routed repair |
+| `make gds` | fill, final views, GDS, the routed picture and the clock tree picture |
 | `make signoff` | everything above, the sign-off command and the own measurements of the base, then the change-order revision with its checks and its own sign-off, and the views of both |
 | `make measure` | SLVT share, utilization, clock insertion, idle power, bump points, route margin |
 | `make check-scan` | shift simulation through all 16 scan chains |
