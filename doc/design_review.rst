@@ -157,8 +157,8 @@ section 7.
    * - CR-6
      - No drop figure is given for this tree, and a node's drivers may still stand within one M5 strap pitch
      - medium
-     - The spacing rules were set by the drop runs; the release run gives the figure.
-     - sign-off ``ir`` (s5c: VDD 2.80%, VSS 2.81%)
+     - The spacing rules were set by the drop runs; no density rule beyond them was added.
+     - sign-off ``ir``: VDD 2.80%, VSS 2.81% (s5c); VDD 2.77%, VSS 2.89% in the release run (s6, se5)
    * - CR-7
      - The copied leaf gates' test enable, their equivalence and the repair of their enable nets are not stated
      - medium
