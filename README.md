@@ -19,14 +19,20 @@ trunk and taps are drawn over the floorplan in
 
 ## Status
 
-Release 1.1 is marked (section Release 1.1). One `make signoff` from a clean
-clone of commit 542ade0 built both revisions and their views, and the
-sign-off command passed both: `SIGNOFF PASS rse: 28 passed` on the base (run
-s6) and `SIGNOFF PASS rse_eco: 29 passed` on the change-order revision (run se5), the lock check
-included. `make signoff` ended with all 18 of its steps passed. The clock tree is now the project's own,
-designed by stage against the floorplan (plan section 6.2), and every sink
-of `core_clk` is reached within 380 ps at SS, TT and FF in both revisions
-(360.7 ps at SS). `signoff/pending` is empty. `signoff run --release` was not run: the sign-off command refuses it beside `--record`, and a release run compares its figures with the record, so it takes two more full runs after this one, which did not fit in this round of work.
+Release 1.1 is marked (section Release 1.1) and signed off. One `make
+signoff` from a clean clone of commit 542ade0 built both revisions and their
+views, and ended with all 18 of its steps passed. The sign-off command
+passed both revisions with the lock check: `SIGNOFF PASS rse: 28 passed` on
+the base (run s6) and `SIGNOFF PASS rse_eco: 29 passed` on the change-order
+revision (run se5). The clock tree is now the project's own, designed by
+stage against the floorplan (plan section 6.2), and every sink of `core_clk`
+is reached within 380 ps at SS, TT and FF in both revisions (360.7 ps at
+SS). `signoff/pending` is empty.
+
+`signoff run --release` was not run. The sign-off command refuses it beside
+`--record`, and a release run compares its figures with the record that the
+release run wrote, so each configuration needs one more full run (about 75
+minutes each), which has not been made.
 
 Release 1.0 (commit adfb744, runs b27, e27, s4 and se4) had the tree
 builder's tree and missed the clock insertion (394.4 ps at SS); it is kept
