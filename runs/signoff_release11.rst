@@ -178,6 +178,10 @@ Equivalence (flow)     \-                                  equivalent           
   sign-off command refuses it beside ``--record``, and a release run
   compares its figures with the record, so each configuration needs a full
   run of its own after this one, about 75 minutes each.
+* The revision's repair round rerouted its nets incrementally over the
+  base's routes, and its global router warned of 352 gcell edges with more
+  wires than free tracks (182 in release 1.0). The detailed router left no
+  violation, and the sign-off routing check passed.
 * The sign-off DRC ran on 175 of the die's 875 windows, its own sample, and
   left 137,441 (s6) and 137,682 (se5) markers in 14 rules that stock blocks break too unjudged.
   The SRAMs are black boxes there, taken as their LEF pins.

@@ -97,7 +97,7 @@ the same `make signoff` call.
 | Playback pins | west half of the south edge | west edge | 259 pins from 2.172 to 51.708 um on the south edge | `make eco-compare` |
 | SLVT share | 35% of instances | 11.80% of 110,039 | 11.82% of 110,059 | `make check-slvt`, `make eco-measure` |
 | Signal layers | M1 to M7; M8, M9 power | M2 to M7; M8, M9 power only | same | b44, e28 |
-| Global-route overflow | 0 | 0 tracks | incremental route with no overflow | b44, e28 |
+| Global-route overflow | 0 | 0 tracks | incremental route of the repair round: 352 gcell edges with more wires than free tracks (182 in release 1.0), routed clean by the detailed router | b44, e28 repair stage |
 | Router DRC and antennas | clean | 0 and 0 | 0 and 0 | b44, e28 |
 | DRC and LVS of the GDS | clean | pass | pass | s6, se5 |
 | Clock insertion | 380 ps | 360.7 ps at SS, 285.3 at TT, 249.8 at FF | 360.7 ps at SS, 285.3 at TT, 249.9 at FF | `make check-clock`, `make eco-clock` |
