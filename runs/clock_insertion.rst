@@ -240,6 +240,22 @@ and 6 um from the sides to 2.80% (s5c), at a cost of about 7 ps of insertion.
 A gap of 2 um between tree cells broke the stage's slew aim for the inner
 nets (88.1 ps against 80 ps at a leaf buffer's input) and was not routed.
 
+The drop report lines of the two failing runs and of the release run (s6)
+were as follows.
+
+::
+
+  s5a  fail drop/VDD: 4.5254 % (at most 3), 28.5 mV at clkown2_cluster_5 (52.38, 123.93)
+  s5a  fail drop/VSS: 3.9546 % (at most 3), 24.9 mV at clkown2_t15 (52.38, 297)
+  s5b  fail drop/VDD: 3.0824 % (at most 3), 19.4 mV at clkown2_t034_tap (54.27, 189.81)
+  s6   PASS  ir  2 of 2 items passed (VDD 2.77%, VSS 2.89%)
+
+``scripts/drop_map.py`` draws both rails of run s5a in
+runs/images/drop_s5a.png and of run s6 in runs/images/drop_s6.png, VDD on
+the left, dark blue at no drop, red at 3% and white above it. In s5a the
+white marks line the west side of channel A, beside the SRAMs; in s6 no pin
+is over 3%.
+
 Before routing, about 25 forms were judged at the tree stage on placement
 estimates: fanouts of 8 to 16 for clusters and taps, 4 to 8 children a node,
 far-child distances of 30 to 80 um and spans of 30 to 60 um. Those estimates

@@ -118,17 +118,19 @@ The deliverables are listed in the following table.
 | Integration notes | `doc/integration.rst`: outline, pins by edge, clocks and insertion, resets, scan, port budgets, power grid and bumps, open items, for both revisions |
 | GDS, LEF, Liberty (SS, TT, FF, each mode), netlist, SPEF, SDC | built by `make views` into `build/views/base` and `build/views/eco` in the release run; the view check passed all 15 views of each; not committed |
 | Sign-off reports | built into `build/signoff/rse` and `build/signoff/rse_eco`; excerpts in `runs/signoff_release11.rst` |
-| Layout pictures | `runs/images/routed_b44.png`, `runs/images/clock_tree_b44.png`, `runs/images/routed_e28.png` |
+| Layout pictures | `runs/images/routed_b44.png`, `runs/images/clock_tree_b44.png`, `runs/images/routed_e28.png`, `runs/images/drop_s6.png` |
 
 What is not judged or stays weak:
 
-- The clock insertion is 19.3 ps under 380 ps in the released layout, but
-  two placements of slightly different density read 373.9 and 367.5 ps, so
+- The clock insertion is 19.3 ps under 380 ps in the released layout (run
+  b44), but two placements of slightly different density read 373.9 and
+  367.5 ps (runs b45 and b46, made on the flow files of commit 37e8816), so
   about 6 ps remain if the block is laid out again (`runs/clock_insertion.rst`,
   section 7). The tree's trunk and cluster stages are over their budgets in
   plan section 6.2 (360.7 ps against the design aim of 350 ps).
-- The static drop on VSS is 2.89% against 3%, closer than in release 1.0
-  (2.57%), because the own tree's larger buffers draw more current.
+- The static drop on VSS is 2.89% against 3% (run s6, drawn in
+  `runs/images/drop_s6.png`), closer than in release 1.0 (2.57%, run s4),
+  because the own tree's larger buffers draw more current.
 - Five surviving mutants stay as known weaknesses, four with no effect at the
   pins and one that moves a drive's eligibility by two cycles, which the
   interface leaves free (plan section 9.2). The sign-off bars are met.
