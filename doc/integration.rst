@@ -498,9 +498,9 @@ frozen tree, outline, pins and logic and the goal on changed instances (27
 of at most 3,372) among them (runs/signoff_release11.rst). No item is open
 in the pending list, and every own measurement passes, clock insertion
 included, so release 1.1 is signed off against the statement of work as a
-whole. ``signoff run --release`` was not run on it: it compares its figures
-with the record that the release run wrote, and needs a full run of each
-configuration of its own.
+whole. The release bars pass on both: ``signoff run --release`` gave
+SIGNOFF PASS with 29 checks on the base (run s7) and 30 on the revision
+(run se6), the comparison with the record of runs s6 and se5 included.
 
 The items in the following table pass with the least margin, with their
 figures and the run that gave them.

@@ -127,7 +127,9 @@ runs/clock_insertion.rst as well.
 Run b44 is the release run of release 1.1 from a clean clone of commit
 542ade0 at 8 threads (runs/signoff_release11.rst). Its final DEF is that of
 trial b43 byte for byte. Sign-off runs s6 (base) and se5 (revision, run
-e28) passed on it.
+e28) passed on it, and the release bars, runs s7 and se6 (``signoff run
+--release``), passed on the same build folder from a clone of commit
+63b638f.
 
 Run b27 is the release run's rebuild of the base from a clean clone of
 commit adfb744 at 8 threads (runs/signoff_release.rst). Its final DEF and

@@ -171,13 +171,56 @@ Layout comparison      \-                                  27 of 110,063 added o
 Equivalence (flow)     \-                                  equivalent                          pass
 ====================== =================================== =================================== ========
 
-5 Not run or not judged
+5 Release bars, runs s7 and se6
+-------------------------------
+
+The release bars were run after the release run, one configuration at a
+time, with ``signoff run signoff/rse.toml --release`` (run s7) and
+``signoff run signoff/rse_eco.toml --release`` (run se6), each with an
+output folder of its own, in a clean clone of commit 63b638f whose build
+folder was the release run's. The commits after 542ade0 change only the
+documents, the pictures and the tools' notes, none of which is an input of a
+build stage, so the layouts, netlists and views judged are those of runs
+b44 and e28. The lock folder stood beside the clone, and the pending list
+was empty. The two runs ended as follows: the last lines of each, with
+the record check, which compares the figures with ``runs/signoff.csv`` and
+was not applicable in the release run that wrote it.
+
+::
+
+  PASS  routing      5 of 5 items passed, 4992 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS rse: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+  PASS  routing      5 of 5 items passed, 4862 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS rse_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults
+
+================ ================================ ================================
+Item             Base, run s7                     Revision, run se6
+================ ================================ ================================
+Verdict          SIGNOFF PASS rse, 29 passed      SIGNOFF PASS rse_eco, 30 passed
+Time             4,992 s                          4,862 s
+Lock             2 of 2 passed                    1 of 1 passed
+Frozen items     not applicable                   6 of 6 passed
+Goals            4 of 4 passed                    5 of 5 passed
+Record           21 of 21 passed against run s6   22 of 22 passed against run se5
+Other checks     all passed, as in run s6         all passed, as in run se5
+================ ================================ ================================
+
+The figures that the record check compared were those of the record to the
+digits printed: setup +32.464 ps, hold +7.536 ps and 179.58 mW in run s7,
+setup +15.522 ps, hold +7.534 ps, 179.69 mW and 27 changed cells in run
+se6. The DRC ran on 175 of 875 windows again and left 137,441 and 137,682
+unjudged markers, the counts of runs s6 and se5.
+
+6 Not run or not judged
 -----------------------
 
-* ``signoff run --release`` was not run on either configuration. The
-  sign-off command refuses it beside ``--record``, and a release run
-  compares its figures with the record, so each configuration needs a full
-  run of its own after this one, about 75 minutes each.
 * The revision's repair round rerouted its nets incrementally over the
   base's routes, and its global router warned of 352 gcell edges with more
   wires than free tracks (182 in release 1.0). The detailed router left no

@@ -29,10 +29,12 @@ stage against the floorplan (plan section 6.2), and every sink of `core_clk`
 is reached within 380 ps at SS, TT and FF in both revisions (360.7 ps at
 SS). `signoff/pending` is empty.
 
-`signoff run --release` was not run. The sign-off command refuses it beside
-`--record`, and a release run compares its figures with the record that the
-release run wrote, so each configuration needs one more full run (about 75
-minutes each), which has not been made.
+The release bars pass on both revisions: `signoff run --release` gave
+`SIGNOFF PASS rse: 29 passed` (run s7) and `SIGNOFF PASS rse_eco: 30
+passed` (run se6), the record check against `runs/signoff.csv` included.
+They ran on a clean clone of commit 63b638f with the release run's build
+folder; the commits after 542ade0 change no input of a build stage
+(`runs/signoff_release11.rst`, section 5).
 
 Release 1.0 (commit adfb744, runs b27, e27, s4 and se4) had the tree
 builder's tree and missed the clock insertion (394.4 ps at SS); it is kept
@@ -55,7 +57,7 @@ the release runs in `runs/signoff_release11.rst` (1.1) and
 | Own measurements | all pass in `make signoff` (`runs/own_checks.rst`) |
 | Change-order revision | closed: built by `make eco`, compared, proved equivalent, measured, and run se5 gives SIGNOFF PASS, 29 checks, frozen tree, outline, pins and logic kept |
 | Hand-off views and integration notes | closed: built by `make views` for both revisions in the release run; `doc/integration.rst` |
-| Release 1.1 | marked; `signoff run --release` not run (section Release 1.1) |
+| Release 1.1 | marked; release bars pass on both revisions (runs s7 and se6, section Release 1.1) |
 
 ## Release 1.1
 
@@ -69,6 +71,14 @@ b43 byte for byte.
 |---|---|---|---|---|---|
 | Base | first | b44 | s6 | 542ade0 | `SIGNOFF PASS rse: 28 passed` |
 | Change order | second | e28 | se5 | 542ade0 | `SIGNOFF PASS rse_eco: 29 passed` |
+
+The release bars were run afterwards on the same build folder, one
+configuration at a time, from a clean clone of commit 63b638f:
+
+| Revision | Release run | Command | Commit | Verdict |
+|---|---|---|---|---|
+| Base | s7 | `signoff run signoff/rse.toml --release` | 63b638f | `SIGNOFF PASS rse: 29 passed` |
+| Change order | se6 | `signoff run signoff/rse_eco.toml --release` | 63b638f | `SIGNOFF PASS rse_eco: 30 passed` |
 
 The targets of the statement of work and of the change order are set
 against the figures of the release run in the following table. Every figure
@@ -134,7 +144,10 @@ What is not judged or stays weak:
 - Five surviving mutants stay as known weaknesses, four with no effect at the
   pins and one that moves a drive's eligibility by two cycles, which the
   interface leaves free (plan section 9.2). The sign-off bars are met.
-- `signoff run --release` was not run on either configuration. It cannot run beside `--record`, and it compares its figures with the record that this release run wrote, so it needs a full sign-off run of each configuration after it (about 75 minutes each).
+- The release bars (runs s7 and se6) were run on the release run's build
+  folder rather than on a fresh rebuild of commit 63b638f. No build input
+  changed between the two commits, and the figures that the record check
+  printed equal those of the release run to the digits shown.
 - The sign-off DRC ran on 175 of the die's 875 windows, its own sample, and
   left 137,441 (s6) and 137,682 markers (se5) in 14 rules that stock blocks
   break too unjudged. The SRAMs are black boxes there.
