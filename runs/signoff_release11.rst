@@ -216,7 +216,10 @@ The figures that the record check compared were those of the record to the
 digits printed: setup +32.464 ps, hold +7.536 ps and 179.58 mW in run s7,
 setup +15.522 ps, hold +7.534 ps, 179.69 mW and 27 changed cells in run
 se6. The DRC ran on 175 of 875 windows again and left 137,441 and 137,682
-unjudged markers, the counts of runs s6 and se5.
+unjudged markers, the counts of runs s6 and se5. The layouts judged are
+drawn in images/routed_b44.png, images/clock_tree_b44.png and
+images/routed_e28.png, and their drop in images/drop_s6.png; these runs
+changed no layout, so they drew no picture of their own.
 
 6 Not run or not judged
 -----------------------
