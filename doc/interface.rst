@@ -256,7 +256,7 @@ for ID.
 ====== ============ ====== ===================================================
 Offset Name         Access Fields
 ====== ============ ====== ===================================================
-0x000  ID           RO     [31:16] 0x5253, [15:8] version 0x01,
+0x000  ID           RO     [31:16] 0x5253, [15:8] version (section 8),
                            [7:0] ``NUM_DRIVES``
 0x004  CTRL         RW     [0] REC_EN, [1] PB_EN, other bits read 0
 0x008  STATUS       RO     [0] REC_BUSY, [1] PB_BUSY, [2] PB_DONE
@@ -269,7 +269,8 @@ Offset Name         Access Fields
 0x028  PB_UNITS     RO     units completely sent on ``pb`` since the last
                            playback start
 0x02C  CPL_STRAY    RO     stray completion beats since the last
-                           ``core_rst_n``, wrapping
+                           ``core_rst_n`` (or playback start, section 8),
+                           wrapping
 ====== ============ ====== ===================================================
 
 5.3 Crossing between the clocks
@@ -377,3 +378,32 @@ Tags                   a tag is reused only after its unit has left the
                        as the new unit's if that has been requested
 APB during a crossing  see section 5.3
 ====================== ======================================================
+
+8 Revisions
+===========
+
+The block is built in three revisions. The first stepping carries the base
+revision. The second stepping carries the change-order revision, which moves
+the playback bus from the west edge to the west half of the south edge and
+adds spare cells; its behaviour at the pins is that of the base. The metal
+revision changes only the wiring of the second stepping, and differs from the
+other two in the two points listed in the following table.
+
+================== ============================= =============================
+Point              Base and change-order         Metal revision
+================== ============================= =============================
+``ID`` [15:8]      0x01                          0x02
+``CPL_STRAY``      cleared by ``core_rst_n``     cleared by ``core_rst_n`` and
+                   only                          at each playback start
+================== ============================= =============================
+
+In the metal revision, ``CPL_STRAY`` is cleared by the same event that clears
+``PB_UNITS``: the first ``core_clk`` edge at which the core sees ``PB_EN`` at 1
+while no playback runs (section 4.1). It then counts the stray beats of one
+playback, and still wraps. A stray beat taken at that edge belongs to the
+playback before it and is not counted: after that edge ``CPL_STRAY`` reads 0,
+and the first beat counted is one taken at the next edge or later. Until the
+first start after ``core_rst_n``, ``CPL_STRAY`` counts as in the other
+revisions. As with the other counters, software reads the new value once the
+status snapshot of section 5.3 has been refreshed.
+

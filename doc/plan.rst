@@ -1012,3 +1012,167 @@ The models leave out the following, which the testbench must cover.
 The head-of-line bound of 6 held in every reachable state of the pipeline
 model. Whether 5 is also met was not checked. No deadlock on a stop and no queue overflow were found
 with the rules of section 3.
+
+11 Spare cells and the metal revision
+=====================================
+
+Release 1.2 adds spare cells to the change-order revision (the second
+stepping) and builds a third database from it, the metal revision, which
+carries the one functional change of interface section 8 in the wiring of
+M1 to M4 alone. The base revision is not touched.
+
+11.1 Spare cells
+----------------
+
+The spares are sized for a combinational fix of about 40 gates anywhere in
+the core: a clear or enable added to a 32-bit register, a changed decode, or
+a repaired select, each with its buffering. Such a fix mostly needs two-input
+gates and buffers, a few complex gates, and a tie for a removed term. The
+spares stand in groups, one cell of each kind and drive listed in the
+following table in every group.
+
+============================ ===== ============================================
+Cell (LVT)                   Count Use
+============================ ===== ============================================
+``INVx1``                    2     polarity, local select
+``INVx3``                    1     a select of up to 16 loads
+``BUFx2``                    2     local fan-out, hold delay
+``BUFx4f``                   1     a long wire or a bus-wide select
+``NAND2x1``                  2     decode, AND with inverted output
+``NOR2x1``                   2     decode, clear with inverted data
+``AND2x2``                   5     bus-wide clear or enable
+``OR2x2``                    2     added term
+``XOR2x1``, ``XNOR2x1``      1, 1  parity, compare, conditional inversion
+``AO22x1``                   1     two-input multiplexer, with an ``INVx1``
+``AOI21x1``, ``OAI21x1``     1, 1  gated term
+``AOI22x1``, ``OAI22x1``     1, 1  two terms at once
+``TIELOx1``                  1     holds every input of the group at 0
+============================ ===== ============================================
+
+A group thus holds 24 logic cells and one tie cell. The kit has no two-input
+multiplexer cell, so ``AO22x1`` with an inverter on the select stands in for
+one. The LVT flavour is the middle of the kit's three: a fix on a path of
+little slack gains speed over RVT, and the spares' leakage stays about a
+tenth of SLVT's.
+
+**No spare flip-flops.** The change order freezes the clock tree, so a spare
+flip-flop would have its clock pin tied: it could be neither clocked nor put
+on a scan chain, and a fix that took it would break full scan. A fix that
+needs new state goes to an all-layer revision.
+
+**Groups.** Group centres lie on a grid of 30 um in both directions over the
+core. A centre with no free site within 10 um (inside a macro) takes no
+group; every other centre takes a group on the free sites nearest to it, in
+the channels, the strips, the gap between the pair backs, the macro row gaps
+and the south band. With about 50 groups this comes to about 1,200 spares and
+50 tie cells. Each group's cells stand within a few um of each other, so
+that one tie net of a few um holds their inputs, and any two cells of a group
+are near enough to chain without a repeater.
+
+**Reach.** Every register of the core has a group within 30 um, and at least
+40 spare logic cells within 60 um, measured from the register's place to
+each spare's place, in the layout after the spares have been placed. The
+spare check of the revision (section 11.3) measures both and fails above
+
+**Budget.** The statement of work allows 3% of the base's instances to be
+added or moved. The base has 110,063 (``make eco-compare``), so the limit
+is 3,301, counted over the spares, their ties and the change order's own
+changes together, and the sign-off configuration of the revision holds its
+goal to 3,301.
+
+**Placement.** A stage of the revision, after the changed cells are placed
+and before the route, removes any filler, finds the free sites by query,
+places each group on the free sites nearest to its centre without moving any
+other cell, and fixes the spares in place. Each group's inputs are tied to
+its ``TIELOx1``, the outputs are left open, and the spares and ties are kept
+from optimization (``dont_touch``), so that no repair sizes, buffers or
+removes them. The tie nets are routed with the rest of the touched nets.
+
+**Counting.** The design's size stays that of the synthesized netlist. The
+README gives the spares and their ties apart from it.
+
+11.2 Metal revision
+-------------------
+
+The metal revision is built from the routed change-order revision by the
+following steps, each a scripted stage of ``make metal``.
+
+1. **Patches.** The RTL, model and bench changes of interface section 8 are
+   patches under ``eco/``. The stage copies ``rtl/``, ``model/`` and ``tb/``
+   into the metal revision's build folder and applies them there; a patch
+   that does not apply fails the stage. The frozen sources stay as they are,
+   and the metal revision's design file names the copy, so that the bench,
+   coverage, mutants, equivalence and sign-off all read the patched
+   sources, and the base and change-order revision the frozen ones.
+2. **Resynthesis.** The patched copy is synthesized with the base's script
+   and settings. This netlist is the reference of the equivalence proof of
+   the routed metal netlist.
+3. **Changed cone.** The change-order revision's netlist is compared with the
+   resynthesized netlist, register by register. The registers whose next
+   state differs are the changed cone: ``CPL_STRAY`` [31:0] and ``ID``'s
+   bits 8 and 9 of the APB read data register. The stage fails if the ECO
+   list of step 4 names any other register or misses one of these.
+4. **Mapping.** For each changed register the new next state is written as
+   its old next state and one new term, as listed in the following table.
+   The existing nets that the terms need are found by query from named
+   registers and pins, and the ECO takes the nearest free spare of the
+   needed function, then the nearest free spare of a function that can do
+   the same (an ``AND2`` as ``NAND2`` and ``INV``, an ``OR2`` as ``NOR2`` and
+   ``INV``), searching group by group outwards. It fails if none is left
+   within 60 um.
+
+   ============================= =============================================
+   Register                      New next state
+   ============================= =============================================
+   ``CPL_STRAY`` [n]             old next state AND NOT (``core_rst_n`` reset
+                                 OR playback start), the clear of
+                                 ``PB_UNITS``; one AND2 for each bit, the
+                                 clear buffered to the bits
+   APB read data bit 8           old next state without the ID term: the
+                                 input of the read multiplexer's gate that
+                                 carries the offset-0 decode is moved to the
+                                 group's tie
+   APB read data bit 9           old next state OR the offset-0 decode; one
+                                 OR2
+   ============================= =============================================
+
+   The offset-0 decode is the net that the read multiplexer already uses
+   for the ID bits, since synthesis folded the ID constant into it. A
+   spare group stands within reach of the read multiplexer in the north
+   band.
+5. **Reconnection.** The spares' inputs are taken off their tie nets and put
+   on the term nets, their outputs drive the registers' data inputs, and
+   the old data nets feed the spares. No cell is added, removed, moved or
+   resized. The nets whose pins changed are the changed nets.
+6. **Route.** The changed nets are routed on M2 to M4 with every other wire
+   held. In a scratch session read from the patched DEF, every other net is
+   made special, with its wires as special wires, so that the router cannot
+   move them; the changed nets are then routed, and their new wiring alone
+   is spliced into the patched DEF. A changed net whose old wiring reaches
+   M5 or above is not allowed: the mapping takes its term from another net
+   of the same function, or from a buffer, whose wiring stays on M1 to M4.
+7. **Checks.** The stage fails on a router violation, an antenna violation,
+   a wire on M5 or above of a changed net, a setup miss at SS or a hold
+   miss at FF on extracted wires, or a changed shape on any net but the
+   changed ones. A long new wire that breaks an antenna rule is split by a
+   spare buffer; no diode can be added.
+
+The masks of M1 to M4 and the vias V1 to V3 between them may change. The
+base layers (every cell in its place, fill too), M5 to M9, the vias V4 and
+above, the clock tree, the outline, the ports and the pins stay as in the
+change-order revision, and the sign-off configuration of the metal revision
+keeps all of them against the change-order revision's final DEF. The metal
+netlist is proved equivalent to the resynthesized patched RTL and to the
+patched RTL itself; the base and the change-order revision stay proved
+against the frozen RTL.
+
+11.3 Checks of the revisions
+----------------------------
+
+The change-order revision with spares repeats its own measurements (clock
+insertion, idle ratio, scan, reset, bumps, SLVT, utilization), its
+equivalence to the frozen RTL and its sign-off, and adds the spare check of
+section 11.1. The metal revision takes the same measurements, its own
+sign-off, and a record of each ECO round under runs/ with the spares used
+(name, function, group), the longest new wire and its layers, the masks
+changed, and the timing of the new paths.
