@@ -195,3 +195,116 @@ section 7.
      - The four stages count drivers and repeaters from the gate to the tap; the ratios are of the latest edges over all register clock pins of run b43. Section 6.2 says so.
      - \-
 
+
+3 Release 1.2 plan review
+=========================
+
+The plan of release 1.2 (spare cells in the change-order revision and a
+metal revision with one functional change) was reviewed once before it was
+written into plan section 11 and interface section 8. The findings are
+listed in the following table with the response and the check or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+   * - RV-1
+     - A define in the RTL, model and bench changes the sources from which the base and the change-order revision are rebuilt
+     - high
+     - The changes are patches under ``eco/``, applied to a copy in the metal revision's build folder, whose design file names the copy (plan section 11.2, step 1).
+     - the base's release run rebuilding layout b44 byte for byte, with its bench figures unchanged
+   * - RV-2
+     - Spare flip-flops added after the tree is frozen can be neither clocked nor scanned
+     - high
+     - No spare flip-flops. A fix that needs new state goes to an all-layer revision (plan section 11.1).
+     - sign-off ``constrained`` and the scan shift check of both revisions
+   * - RV-3
+     - About a thousand spare cells ship unused, against "every cell serves the function"
+     - medium
+     - Not adopted. The spares are the means of the metal fix and of later ones; their count follows from their reach, and the README counts them apart from the design's size.
+     - \-
+   * - RV-4
+     - The change budget of 3,372 was 3% of an older base's 112,405 instances
+     - medium
+     - The goal is 3,301, 3% of release 1.1's 110,063, with spares, ties and the change order's own cells inside it.
+     - ``rse_eco`` goal ``eco_cells_changed``
+   * - RV-5
+     - The ID version is folded into the APB read multiplexer, not held in tie cells
+     - medium
+     - The version change is a logic change at the read multiplexer, made with spare cells, and a spare group stands within reach of it (plan section 11.2, step 4).
+     - ``rse_metal`` equivalence to the patched RTL, and the patched bench reading ``ID``
+
+4 Spare cell and metal ECO review
+=================================
+
+The spare plan and the metal ECO method (plan section 11) were reviewed
+before their scripts were written, apart from their design and from the
+statement of work, the interface specification and the plan alone, by
+working concrete cases through them. The findings are listed in the
+following table with the response and the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Response
+     - Covered by
+   * - SR-1
+     - The group rule, the spare count and the budget disagree: a 30 um grid that drops only centres inside SRAMs gives about 79 groups, not 50, and the change order's own count and the counted instance classes are not given
+     - high
+     - The rule is stated exactly (free sites within 10 um of a centre) and the count follows from the layout; the budget counts added and moved instances without filler and taps, with the change order's own 27 of release 1.1 named.
+     - spare check of the revision; ``make eco-compare``; ``rse_eco`` goal ``eco_cells_changed`` at most 3,301
+   * - SR-2
+     - A 32-bit clear needs 32 AND2, about five groups' worth, more than the reach rule assures
+     - high
+     - The clear moves the counter's existing reset pins to the ``PB_UNITS`` clear net, which needs no logic spare; only bits whose reset lies deeper take an AND2. AO22 was added as an AND2 substitute. The metal ECO is the dry run of the mapping.
+     - ``make metal`` mapping report and run record; ``rse_metal`` equivalence
+   * - SR-3
+     - Long M2 to M4 wires have no length or slew rule, and routes around macros are longer than straight lines
+     - high
+     - A new net is at most 80 um from driver to farthest load, cut by spare BUFx4f cells; the route stage checks slew, capacitance and fanout on changed nets and records the longest wire.
+     - ``make metal`` route checks; sign-off ``electrical`` and ``slack`` of ``rse_metal``
+   * - SR-4
+     - The reach rule was cut short, its metric undefined, and no check owned it
+     - medium
+     - The rule is complete: Manhattan distance to the nearest group centre at most 40 um, at least 48 spare logic cells within 80 um, with counts by function, in the revision's spare check.
+     - spare check of the revision
+   * - SR-5
+     - Setup and hold on the changed paths have no remedies, and the changed paths' present slack is not recorded
+     - medium
+     - Remedies are given in order in step 7, and the run record gives the old and new slack of each changed register.
+     - metal run record; sign-off ``slack`` of ``rse_metal``
+   * - SR-6
+     - A changed net whose old wiring reaches M5 has no fallback, and the change order's tie nets may move neighbours and clock wires
+     - medium
+     - Terms are taken from nets on M1 to M4 or through a spare buffer, and the candidates' layers are listed. The tie nets are routed by the same incremental route as release 1.1's change order; the frozen tree and its arrivals are measured.
+     - metal run record; ``rse_eco`` frozen ``clock_tree``; ``make eco-clock``
+   * - SR-7
+     - The start-edge case of interface section 8 cannot occur at the pins, a start with ``PB_COUNT`` at 0 is not settled, and the start is not defined as an edge of ``PB_EN``
+     - medium
+     - Interface section 8 now defines the start by the rise of ``PB_EN``, places the boundary at a beat taken at the last edge of a drain before a start, settles ``PB_COUNT`` at 0 and the cut-short start.
+     - patched bench (``pb_stop`` and ``regs``)
+   * - SR-8
+     - A patch can reach one consumer of the metal revision and not another, or a stale copy can be read
+     - medium
+     - One copy, remade by content, serves bench, synthesis, equivalence and sign-off through one design file; the patched bench was run on the unpatched RTL and fails there.
+     - patched bench on the unpatched RTL (fails); ``rse_metal`` bench, ``equiv`` and ``rtl``
+   * - SR-9
+     - Removing the bit 8 term may need a 1, the tie fanout is unchecked, and the spares dilute the SLVT share
+     - low
+     - The term is an AND term of an AO221, so a 0 from the nearest tie removes it. The tie nets are static and the Liberty sets no limit on them. The SLVT check gives the share with and without spares.
+     - ``rse_metal`` equivalence; ``make eco-slvt``
+   * - SR-10
+     - The floorplan heights of section 8 do not add up from the plan's figures
+     - low
+     - Not changed in this release; the groups are placed from the free sites of the layout itself, not from the plan's heights.
+     - \-

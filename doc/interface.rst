@@ -398,12 +398,20 @@ Point              Base and change-order         Metal revision
 ================== ============================= =============================
 
 In the metal revision, ``CPL_STRAY`` is cleared by the same event that clears
-``PB_UNITS``: the first ``core_clk`` edge at which the core sees ``PB_EN`` at 1
-while no playback runs (section 4.1). It then counts the stray beats of one
-playback, and still wraps. A stray beat taken at that edge belongs to the
-playback before it and is not counted: after that edge ``CPL_STRAY`` reads 0,
-and the first beat counted is one taken at the next edge or later. Until the
-first start after ``core_rst_n``, ``CPL_STRAY`` counts as in the other
-revisions. As with the other counters, software reads the new value once the
-status snapshot of section 5.3 has been refreshed.
+``PB_UNITS``, the playback start of section 4.1: the ``core_clk`` edge at
+which the core first sees ``PB_EN`` at 1 after seeing it at 0, while no
+playback runs. When ``PB_EN`` is set again while a stopped playback drains,
+the start is the edge after the drain ends. A start with ``PB_COUNT`` at 0
+clears both counters too. ``CPL_STRAY`` then counts the stray beats of one
+playback, and still wraps. Until the first start after ``core_rst_n`` it
+counts as in the other revisions.
 
+A stray beat is counted at the edge after the one at which the port takes it.
+The completion ports do not take beats while playback is idle, so the only
+beat whose count falls on a start edge is one taken at the last edge of a
+stopped playback's drain, with the next playback starting at the edge after.
+That beat belongs to the playback before and is not counted: after the start
+edge ``CPL_STRAY`` reads 0. If ``apb_rst_n`` alone cuts a start short
+(section 6.2), ``CPL_STRAY`` reads 0 with ``PB_UNITS``. As with the other
+counters, software reads the new value once the status snapshot of section
+5.3 has been refreshed.

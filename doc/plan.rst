@@ -1061,24 +1061,35 @@ on a scan chain, and a fix that took it would break full scan. A fix that
 needs new state goes to an all-layer revision.
 
 **Groups.** Group centres lie on a grid of 30 um in both directions over the
-core. A centre with no free site within 10 um (inside a macro) takes no
-group; every other centre takes a group on the free sites nearest to it, in
-the channels, the strips, the gap between the pair backs, the macro row gaps
-and the south band. With about 50 groups this comes to about 1,200 spares and
-50 tie cells. Each group's cells stand within a few um of each other, so
-that one tie net of a few um holds their inputs, and any two cells of a group
-are near enough to chain without a repeater.
+core, starting 15 um inside its lower left corner, which gives 8 columns and
+11 rows. A centre takes a group if the rows within 10 um of it hold at least
+30 um of free sites in runs of 2 um or more. Centres inside macros, or in
+channels already full, take none. Where a register then lies more than
+40 um from every group, the free sites nearest to it take one more group,
+until none is left (the north band is the known case, since the top grid row
+stands about 20 um below it). The groups thus fall in the channels, the
+strips, the gap between the pair backs, the macro row gaps and the south
+band, and their number follows from the layout. The trial on the release 1.1
+layout (run e28) gave 65 grid groups, about 1,600 spares and 65 ties before
+the extra ones. Each group's cells stand on the free sites nearest to its
+centre, so that one tie net of a few um holds their inputs. One ``TIELOx1``
+thus drives 48 inputs; the tie net is static, and the kit's Liberty sets no
+capacitance or fanout limit on it.
 
-**Reach.** Every register of the core has a group within 30 um, and at least
-40 spare logic cells within 60 um, measured from the register's place to
-each spare's place, in the layout after the spares have been placed. The
-spare check of the revision (section 11.3) measures both and fails above
+**Reach.** The spare check measures, from each register's place, the
+Manhattan distance to the nearest group centre and the number of spare logic
+cells within 80 um, with a count for each function. It fails if any register
+lies more than 40 um from a group or has fewer than 48 spare logic cells
+(two groups) within 80 um. A route around the macros can be longer than the
+Manhattan distance; the metal revision measures its real wires (section
+11.2, step 7).
 
 **Budget.** The statement of work allows 3% of the base's instances to be
-added or moved. The base has 110,063 (``make eco-compare``), so the limit
-is 3,301, counted over the spares, their ties and the change order's own
-changes together, and the sign-off configuration of the revision holds its
-goal to 3,301.
+added or moved. The base has 110,063 instances without filler and tap cells
+(``make eco-compare``), so the limit is 3,301. The sign-off goal counts
+``cells_added + cells_moved`` of the revision against the base, which holds
+the spares, their ties and the change order's own cells (27 in release 1.1,
+run e28) together. Resized cells are counted apart, as in release 1.1.
 
 **Placement.** A stage of the revision, after the changed cells are placed
 and before the route, removes any filler, finds the free sites by query,
@@ -1086,7 +1097,15 @@ places each group on the free sites nearest to its centre without moving any
 other cell, and fixes the spares in place. Each group's inputs are tied to
 its ``TIELOx1``, the outputs are left open, and the spares and ties are kept
 from optimization (``dont_touch``), so that no repair sizes, buffers or
-removes them. The tie nets are routed with the rest of the touched nets.
+removes them. The tie nets are routed with the rest of the touched nets, by
+the same incremental route that release 1.1's change order used. The fill
+stage fills around the spares afterwards. The sign-off's structure check
+needs no entry for spares with open outputs and tied inputs; the frozen
+check of the revision lists them under ``except``, since they are neither
+sizes nor buffers.
+
+**SLVT share.** The spares are LVT and dilute the SLVT share. The SLVT check
+reports the share with and without them.
 
 **Counting.** The design's size stays that of the synthesized netlist. The
 README gives the spares and their ties apart from it.
@@ -1115,31 +1134,38 @@ following steps, each a scripted stage of ``make metal``.
 4. **Mapping.** For each changed register the new next state is written as
    its old next state and one new term, as listed in the following table.
    The existing nets that the terms need are found by query from named
-   registers and pins, and the ECO takes the nearest free spare of the
-   needed function, then the nearest free spare of a function that can do
-   the same (an ``AND2`` as ``NAND2`` and ``INV``, an ``OR2`` as ``NOR2`` and
-   ``INV``), searching group by group outwards. It fails if none is left
-   within 60 um.
+   registers and pins.
 
    ============================= =============================================
    Register                      New next state
    ============================= =============================================
-   ``CPL_STRAY`` [n]             old next state AND NOT (``core_rst_n`` reset
-                                 OR playback start), the clear of
-                                 ``PB_UNITS``; one AND2 for each bit, the
-                                 clear buffered to the bits
-   APB read data bit 8           old next state without the ID term: the
-                                 input of the read multiplexer's gate that
-                                 carries the offset-0 decode is moved to the
-                                 group's tie
-   APB read data bit 9           old next state OR the offset-0 decode; one
-                                 OR2
+   ``CPL_STRAY`` [n]             old next state AND NOT (reset OR playback
+                                 start), the clear of ``PB_UNITS``
+   APB read data bit 8           old next state without the ID term
+   APB read data bit 9           old next state OR the offset-0 decode
    ============================= =============================================
 
-   The offset-0 decode is the net that the read multiplexer already uses
-   for the ID bits, since synthesis folded the ID constant into it. A
-   spare group stands within reach of the read multiplexer in the north
-   band.
+   The clear needs no logic spare where the register's data gate already
+   takes the synchronous reset as a term: that pin moves from the reset net
+   to the clear net of the same polarity, so that the reset term becomes the
+   clear term. The reset net is found as the input of the ``PB_UNITS`` clear
+   gate that also feeds the counter's data gates. A bit whose reset lies
+   deeper in a shared cone takes an ``AND2`` at its data input instead. The
+   clear comes from the nearest net of the ``PB_UNITS`` clear tree whose
+   wiring stays on M1 to M4, through a spare inverter where the polarity
+   differs, and through spare buffers where the run is long. The ID term of
+   bit 8 enters the read multiplexer as an AND term of the offset-0 decode,
+   so the decode's pin on that gate moves to the nearest group's tie. Bit 9
+   takes an ``OR2`` of its old data net and the decode net.
+
+   Each spare is the nearest free one of the needed function, and otherwise
+   the nearest free one that can do the same: an ``AND2`` as ``AO22`` with
+   one pair on the tie, or as ``NAND2`` and ``INV``; an ``OR2`` as ``NOR2``
+   and ``INV``; an inverter as ``NAND2`` or ``NOR2`` with both inputs joined.
+   The search goes group by group outwards and fails if nothing is left
+   within 80 um of the load. A new net is at most 80 um long from its
+   driver to its farthest load; a longer run is cut by spare ``BUFx4f``
+   cells from the groups along it.
 5. **Reconnection.** The spares' inputs are taken off their tie nets and put
    on the term nets, their outputs drive the registers' data inputs, and
    the old data nets feed the spares. No cell is added, removed, moved or
@@ -1148,14 +1174,20 @@ following steps, each a scripted stage of ``make metal``.
    held. In a scratch session read from the patched DEF, every other net is
    made special, with its wires as special wires, so that the router cannot
    move them; the changed nets are then routed, and their new wiring alone
-   is spliced into the patched DEF. A changed net whose old wiring reaches
-   M5 or above is not allowed: the mapping takes its term from another net
-   of the same function, or from a buffer, whose wiring stays on M1 to M4.
+   is spliced into the patched DEF. A changed net is rerouted whole, so a
+   net whose old wiring reaches M5 or above cannot change. The mapping takes
+   its terms from nets that stay on M1 to M4 (the run record lists each
+   candidate's layers) or from a spare buffer on such a net.
 7. **Checks.** The stage fails on a router violation, an antenna violation,
    a wire on M5 or above of a changed net, a setup miss at SS or a hold
-   miss at FF on extracted wires, or a changed shape on any net but the
-   changed ones. A long new wire that breaks an antenna rule is split by a
-   spare buffer; no diode can be added.
+   miss at FF on extracted wires, a slew, capacitance or fanout over its
+   limit on a changed net, or a changed shape on any net but the changed
+   ones. The run record gives the change-order revision's slack at each
+   changed register and the new slack. A miss is mended in this order: a
+   nearer or stronger spare, the term from a nearer net of the tree, spare
+   repeaters, and for hold a spare ``BUFx2`` or a longer wire. An antenna
+   violation is mended by a jump to M4 at the gate first, then by a spare
+   buffer. No diode or other cell can be added.
 
 The masks of M1 to M4 and the vias V1 to V3 between them may change. The
 base layers (every cell in its place, fill too), M5 to M9, the vias V4 and
@@ -1176,3 +1208,8 @@ section 11.1. The metal revision takes the same measurements, its own
 sign-off, and a record of each ECO round under runs/ with the spares used
 (name, function, group), the longest new wire and its layers, the masks
 changed, and the timing of the new paths.
+
+The metal revision's copy of the sources is made again whenever a patch or a
+frozen source changes (by content), and its bench, synthesis, equivalence and
+sign-off all read that one copy through the metal revision's design file.
+
