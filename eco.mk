@@ -2,7 +2,7 @@
 #  eco.mk                          Change-order revision of the rse block
 # ============================================================================
 
-.PHONY: eco eco-compare eco-equiv-check eco-measure eco-idle-power eco-slvt eco-utilization eco-bumps eco-clock eco-scan eco-signoff
+.PHONY: eco eco-compare eco-equiv-check eco-spares eco-measure eco-idle-power eco-slvt eco-utilization eco-bumps eco-clock eco-scan eco-signoff
 
 # ----------------------------------------------------------------------------
 #  Inputs and settings
@@ -12,6 +12,9 @@ ECO_BASE   := $(B)/layout/route_repair.odb
 ECO_SDC    := constraints/rse_eco_func.sdc
 ECO        := $(B)/eco
 ECO_STAMPS := $(B)/stamps/eco
+
+# Tool commands that only the change orders use
+ECO_HOOKS := tools/eco_hooks.tcl
 
 # The revision's stages have a thread count of their own, so that THREADS
 # stays as the base stamps hold it.
@@ -28,7 +31,18 @@ ECO_SETUP_MARGIN        ?= 0
 ECO_ROUTED_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN         ?= 10
 
+# spares, in um: grid pitch, reach of a centre for free sites and the free
+# length it needs, and the reach beyond which a register takes a group of its
+# own. The last is 5 um inside the check's, because a group's cells spread
+# a few um around its centre.
+SPARE_PITCH          := 30
+SPARE_CENTRE_REACH   := 10
+SPARE_MIN_FREE       := 30
+SPARE_REGISTER_REACH := 35
+SPARE_TIE_LAYERS     := M2-M4
+
 export PB_PIN_LAYER PB_PIN_TRACKS ECO_SETUP_MARGIN ECO_ROUTED_SETUP_MARGIN ECO_HOLD_MARGIN
+export SPARE_PITCH SPARE_CENTRE_REACH SPARE_MIN_FREE SPARE_REGISTER_REACH SPARE_TIE_LAYERS ECO_HOOKS
 
 ECO_DIRS := $(ECO_STAMPS) $(ECO)/logs $(ECO)/reports
 
@@ -39,12 +53,12 @@ $(ECO_DIRS):
 #  Layout stages
 # ----------------------------------------------------------------------------
 
-# $(call eco_stage,STAGE,SCRIPT,INPUT,SETTINGS)
+# $(call eco_stage,STAGE,SCRIPT,INPUT,SETTINGS,SOURCED)
 # As layout_stage of the Makefile, on the revision's constraints and into
 # its own folder.
 define eco_stage
 $(ECO_STAMPS)/$(1): $(3) FORCE | $(ECO_DIRS)
-	$$(call stamp,$(3) $(2) flow/corners.tcl flow/setup.tcl $(ECO_SDC) tools/tools.mk $(LAYOUT_HOOKS),$$(COMMON_SETTINGS) $$(FAST_LIB_FILES) $(ECO_THREADS) $(4))
+	$$(call stamp,$(3) $(2) $(5) eco/changes.tcl flow/corners.tcl flow/setup.tcl $(ECO_SDC) tools/tools.mk $(LAYOUT_HOOKS) $(ECO_HOOKS),$$(COMMON_SETTINGS) $$(FAST_LIB_FILES) $(ECO_THREADS) $(4))
 
 $(ECO)/$(1).odb: $(ECO_STAMPS)/$(1)
 	$$(call run_layout,$(2),$(ECO)/logs/$(1).log,THREADS=$(ECO_THREADS) IN_DB=$(3) SDC_FUNC=$(ECO_SDC) \
@@ -52,7 +66,8 @@ $(ECO)/$(1).odb: $(ECO_STAMPS)/$(1)
 endef
 
 $(eval $(call eco_stage,pins,eco/pins.tcl,$(ECO_BASE),$(PB_PIN_LAYER) $(PB_PIN_TRACKS)))
-$(eval $(call eco_stage,place,eco/place.tcl,$(ECO)/pins.odb,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
+$(eval $(call eco_stage,place,eco/place.tcl,$(ECO)/pins.odb,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+  $(SPARE_PITCH) $(SPARE_CENTRE_REACH) $(SPARE_MIN_FREE) $(SPARE_REGISTER_REACH) $(SPARE_TIE_LAYERS),eco/spares.tcl))
 $(eval $(call eco_stage,route,eco/route.tcl,$(ECO)/place.odb,))
 $(eval $(call eco_stage,repair,eco/repair.tcl,$(ECO)/route.odb,$(ECO_ROUTED_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
 $(eval $(call eco_stage,fill,flow/fill.tcl,$(ECO)/repair.odb,$(FILL_CELLS)))
@@ -103,7 +118,19 @@ eco-equiv-check: $(ECO)/repair.odb
 ECO_ACTIVITY    := $(ECO)/activity
 ECO_MEASURE_ENV := THREADS=$(MEASURE_THREADS) REPORT_DIR=$(ECO)/reports
 
-eco-measure: eco-idle-power eco-slvt eco-utilization eco-bumps
+eco-measure: eco-idle-power eco-slvt eco-utilization eco-bumps eco-spares
+
+# Every register has a spare group within reach, and enough free spares
+# around it for a fix of about 40 gates.
+SPARE_CHECK_REACH := 40
+SPARE_NEAR_REACH  := 80
+SPARE_NEAR_CELLS  := 48
+
+eco-spares: $(ECO)/final.odb | $(ECO_DIRS)
+	$(call run_layout,scripts/check_spares.tcl,$(ECO)/logs/check_spares.log,$(ECO_MEASURE_ENV) \
+	  IN_DB=$(ECO)/final.odb SPARE_REGISTER_REACH=$(SPARE_CHECK_REACH) \
+	  SPARE_NEAR_REACH=$(SPARE_NEAR_REACH) SPARE_NEAR_CELLS=$(SPARE_NEAR_CELLS))
+	@grep -h '^check_spares:' $(ECO)/logs/check_spares.log
 
 # As check-idle-power, on the revision's netlist, wires and constraints
 eco-idle-power: $(ECO)/final.odb | $(ECO_DIRS)

@@ -1065,7 +1065,9 @@ core, starting 15 um inside its lower left corner, which gives 8 columns and
 11 rows. A centre takes a group if the rows within 10 um of it hold at least
 30 um of free sites in runs of 2 um or more. Centres inside macros, or in
 channels already full, take none. Where a register then lies more than
-40 um from every group, the free sites nearest to it take one more group,
+35 um from every group centre, the free sites nearest to it take one more
+group, 5 um inside the check's bound because a group's cells spread around
+its centre,
 until none is left (the north band is the known case, since the top grid row
 stands about 20 um below it). The groups thus fall in the channels, the
 strips, the gap between the pair backs, the macro row gaps and the south

@@ -73,6 +73,18 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+
+source $::env(ECO_HOOKS)
+source [file dirname [info script]]/spares.tcl
+place_spares $::env(SPARE_PITCH) $::env(SPARE_CENTRE_REACH) $::env(SPARE_MIN_FREE) \
+    $::env(SPARE_REGISTER_REACH) $reports/${stage}_spares.rpt
+
+# A metal fix moves pins off the tie nets, so they stay below the held layers.
+hold_net_layers [get_nets spare_g*_tie_net] $::env(SPARE_TIE_LAYERS)
+
 # Nets on a changed cell are routed again.
 set touched {}
 foreach inst $changed {

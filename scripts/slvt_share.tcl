@@ -31,6 +31,7 @@ set block [ord::get_db_block]
 # antenna cells and the SRAMs are left out.
 set counted 0
 set slvt    0
+set spares  0
 set skipped {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -40,6 +41,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr counted
+    if {[string match spare_g* [$inst getName]]} {
+        incr spares
+    }
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
@@ -54,6 +58,10 @@ if {$counted == 0} {
 
 set share [expr {100.0 * $slvt / $counted}]
 puts [format "slvt_share: %d SLVT of %d standard cells, %.2f%%, limit %s%%" $slvt $counted $share $limit]
+if {$spares > 0} {
+    puts [format "slvt_share: %.2f%% without the %d spare cells and ties" \
+        [expr {100.0 * $slvt / ($counted - $spares)}] $spares]
+}
 puts "slvt_share: left out [join [lmap {type count} $skipped { string cat "$count $type" }] {, }]"
 if {$share > $limit} {
     fail [format "SLVT share %.2f%% over %s%%" $share $limit]

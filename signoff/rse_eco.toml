@@ -44,18 +44,19 @@ sdc  = ["constraints/rse_eco_shift.sdc"]
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["clock_tree", "outline", "ports", "pins", "logic"]
-except = ["pb_*"]
-reason = "the second stepping moves the playback bus (pb_*) from the west edge to the west half of the south edge"
+except = ["pb_*", "spare_g*"]
+reason = "the second stepping moves the playback bus (pb_*) from the west edge to the west half of the south edge, and adds spare cell groups (spare_g*), each of 24 logic cells with open outputs and one tie cell holding their inputs, for metal-only fixes in later revisions"
 
 # ----------------------------------------------------------------------------
 #  Targets
 # ----------------------------------------------------------------------------
 
-# At most 3% of the base's 112,405 cells and macros may be added or moved.
+# At most 3% of the base's 110,063 instances may be added or moved, spares
+# and their ties included.
 [[goal]]
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
-max    = 3372
+max    = 3301
 
 # ----------------------------------------------------------------------------
 #  Macros
