@@ -335,4 +335,5 @@ include checks.mk
 include measure.mk
 include scan.mk
 include eco.mk
+include metal.mk
 include views.mk

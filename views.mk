@@ -1,5 +1,5 @@
 # ============================================================================
-#  views.mk                        Hand-off views of both revisions
+#  views.mk                        Hand-off views of every revision
 # ============================================================================
 
 .PHONY: views views-guard
@@ -15,7 +15,7 @@ ECO_GDS       ?= $(ECO_DIR)/$(DESIGN)_eco.gds
 ECO_SDC_FUNC  ?= constraints/rse_eco_func.sdc
 ECO_SDC_SHIFT ?= constraints/rse_eco_shift.sdc
 
-REVISIONS := base $(if $(wildcard eco.mk),eco)
+REVISIONS := base $(if $(wildcard eco.mk),eco) $(if $(wildcard metal.mk),metal)
 REVISION  ?= $(REVISIONS)
 
 base_DB        := $(B)/layout/final.odb
@@ -29,6 +29,13 @@ eco_NETLIST    := $(ECO_DIR)/final.v
 eco_GDS        := $(ECO_GDS)
 eco_SDC_func   := $(ECO_SDC_FUNC)
 eco_SDC_shift  := $(ECO_SDC_SHIFT)
+
+# The metal revision keeps the second stepping's pins and constraints.
+metal_DB        := $(METAL)/final.odb
+metal_NETLIST   := $(METAL)/final.v
+metal_GDS       := $(METAL_GDS)
+metal_SDC_func  := $(ECO_SDC_FUNC)
+metal_SDC_shift := $(ECO_SDC_SHIFT)
 
 # ----------------------------------------------------------------------------
 #  Modes and corners

@@ -266,12 +266,12 @@ following table with the response and the check or run that covers each.
    * - SR-2
      - A 32-bit clear needs 32 AND2, about five groups' worth, more than the reach rule assures
      - high
-     - The clear moves the counter's existing reset pins to the ``PB_UNITS`` clear net, which needs no logic spare; only bits whose reset lies deeper take an AND2. AO22 was added as an AND2 substitute. The metal ECO is the dry run of the mapping.
+     - The counter's existing reset pins move to a clear of the reset and a start built from its four registers, one clear gate for up to 8 pins; only the 6 bits whose reset lies deeper or reaches M5 take an AND2. AO22 was added as an AND2 substitute. The metal ECO is the dry run of the mapping, and used 43 spares.
      - ``make metal`` mapping report and run record; ``rse_metal`` equivalence
    * - SR-3
      - Long M2 to M4 wires have no length or slew rule, and routes around macros are longer than straight lines
      - high
-     - A new net is at most 80 um from driver to farthest load, cut by spare BUFx4f cells; the route stage checks slew, capacitance and fanout on changed nets and records the longest wire.
+     - Long runs are chains of spare inverters at most 60 um apart where the spares allow; the route stage checks slew, capacitance and fanout on changed nets and records every new wire's length and layers.
      - ``make metal`` route checks; sign-off ``electrical`` and ``slack`` of ``rse_metal``
    * - SR-4
      - The reach rule was cut short, its metric undefined, and no check owned it

@@ -1099,12 +1099,14 @@ places each group on the free sites nearest to its centre without moving any
 other cell, and fixes the spares in place. Each group's inputs are tied to
 its ``TIELOx1``, the outputs are left open, and the spares and ties are kept
 from optimization (``dont_touch``), so that no repair sizes, buffers or
-removes them. The tie nets are routed with the rest of the touched nets, by
-the same incremental route that release 1.1's change order used. The fill
+removes them. The tie nets are held to M2 to M4, so that a
+metal fix can move their pins, and are routed with the rest of the touched
+nets by the same incremental route that release 1.1's change order used. The fill
 stage fills around the spares afterwards. The sign-off's structure check
-needs no entry for spares with open outputs and tied inputs; the frozen
-check of the revision lists them under ``except``, since they are neither
-sizes nor buffers.
+needs no entry for spares with open outputs and tied inputs, and its frozen
+check does not count them as logic changes: it failed on an ``except`` entry
+for them that matched no change, so they are not listed there. The
+revision's goal counts them with the cells added.
 
 **SLVT share.** The spares are LVT and dilute the SLVT share. The SLVT check
 reports the share with and without them.
@@ -1141,55 +1143,62 @@ following steps, each a scripted stage of ``make metal``.
    ============================= =============================================
    Register                      New next state
    ============================= =============================================
-   ``CPL_STRAY`` [n]             old next state AND NOT (reset OR playback
-                                 start), the clear of ``PB_UNITS``
+   ``CPL_STRAY`` [n]             old next state AND NOT playback start
    APB read data bit 8           old next state without the ID term
    APB read data bit 9           old next state OR the offset-0 decode
    ============================= =============================================
 
-   The clear needs no logic spare where the register's data gate already
-   takes the synchronous reset as a term: that pin moves from the reset net
-   to the clear net of the same polarity, so that the reset term becomes the
-   clear term. The reset net is found as the input of the ``PB_UNITS`` clear
-   gate that also feeds the counter's data gates. A bit whose reset lies
-   deeper in a shared cone takes an ``AND2`` at its data input instead. The
-   clear comes from the nearest net of the ``PB_UNITS`` clear tree whose
-   wiring stays on M1 to M4, through a spare inverter where the polarity
-   differs, and through spare buffers where the run is long. The ID term of
-   bit 8 enters the read multiplexer as an AND term of the offset-0 decode,
-   so the decode's pin on that gate moves to the nearest group's tie. Bit 9
-   takes an ``OR2`` of its old data net and the decode net.
+   The start is built anew from the four registers it comes from: the AND
+   of the synchronized ``PB_EN`` and the APB liveness flag (a ``NOR2`` of
+   their inverted outputs) and the AND of the inverted ``enable_seen`` and
+   ``active`` (an ``AND2``). The clear net that synthesis built for
+   ``PB_UNITS`` is not used, because it takes don't-cares under that
+   register's clock gate, and its last nets run late and on M5. Both pairs
+   are carried to each region of loads by chains of spare inverters and
+   joined there, by a ``NAND2`` for each chunk of loads. Where the
+   register's data gate is an AND-type cell that takes the synchronous
+   reset as a term, that pin moves to a clear of the reset and the start
+   (an ``AOI21`` with the reset inverted, or an ``AND2`` of the reset and
+   the inverted start), which adds no gate to the data path. The reset is
+   found as the one root that reaches the data gates of at least half of
+   the counter's bits. A bit whose reset lies deeper, or whose reset net
+   reaches M5, takes an ``AND2`` at its data input instead. The ID term of
+   bit 8 enters the read multiplexer as an AND term of the offset-0 decode
+   (both pins of one term on the decode net), so that pin moves to the
+   nearest group's tie. Bit 9 takes an ``OR2`` of its old data net and the
+   decode net.
 
-   Each spare is the nearest free one of the needed function, and otherwise
-   the nearest free one that can do the same: an ``AND2`` as ``AO22`` with
-   one pair on the tie, or as ``NAND2`` and ``INV``; an ``OR2`` as ``NOR2``
-   and ``INV``; an inverter as ``NAND2`` or ``NOR2`` with both inputs joined.
-   The search goes group by group outwards and fails if nothing is left
-   within 80 um of the load. A new net is at most 80 um long from its
-   driver to its farthest load; a longer run is cut by spare ``BUFx4f``
-   cells from the groups along it.
+   Each spare is the nearest free one of the needed function within 80 um,
+   and an ``AO22`` stands in for an ``AND2`` where none is left. A weaker
+   kind (``INVx1`` for ``INVx3``) counts 30 um farther, so that a strong
+   cell far off does not win over a weak one beside the load. Inverters
+   stand at most 60 um apart along each chain where the spares allow, the
+   hops spread evenly between its ends, and a chain from a logic gate
+   starts with an inverter beside the gate. A spare group that the router
+   could not reach in an earlier round is left out by name, with the
+   reason, in ``eco/metal_avoid.txt``.
 5. **Reconnection.** The spares' inputs are taken off their tie nets and put
    on the term nets, their outputs drive the registers' data inputs, and
    the old data nets feed the spares. No cell is added, removed, moved or
    resized. The nets whose pins changed are the changed nets.
-6. **Route.** The changed nets are routed on M2 to M4 with every other wire
+6. **Route.** The changed nets are routed on M1 to M4 with every other wire
    held. In a scratch session read from the patched DEF, every other net is
    made special, with its wires as special wires, so that the router cannot
    move them; the changed nets are then routed, and their new wiring alone
    is spliced into the patched DEF. A changed net is rerouted whole, so a
-   net whose old wiring reaches M5 or above cannot change. The mapping takes
-   its terms from nets that stay on M1 to M4 (the run record lists each
-   candidate's layers) or from a spare buffer on such a net.
+   net whose old wiring reaches M5 or above cannot change; the mapping
+   fails on such a net, and takes its terms from nets that stay on M1 to M4
+   (the mapping report lists each changed net's old layers).
 7. **Checks.** The stage fails on a router violation, an antenna violation,
-   a wire on M5 or above of a changed net, a setup miss at SS or a hold
-   miss at FF on extracted wires, a slew, capacitance or fanout over its
-   limit on a changed net, or a changed shape on any net but the changed
-   ones. The run record gives the change-order revision's slack at each
-   changed register and the new slack. A miss is mended in this order: a
-   nearer or stronger spare, the term from a nearer net of the tree, spare
-   repeaters, and for hold a spare ``BUFx2`` or a longer wire. An antenna
-   violation is mended by a jump to M4 at the gate first, then by a spare
-   buffer. No diode or other cell can be added.
+   a wire on M5 or above of a changed net, a slew, capacitance or fanout
+   over its limit on a changed net, or a hold miss at FF on extracted
+   wires. The layout tool's extraction times the counter's far bits up to
+   14 ps short of setup at SS, where the sign-off's own extraction gives
+   them 18 ps to spare, so a setup miss of up to 14 ps is left to the
+   sign-off to judge. The kit has no antenna rules, so no new wire can
+   break one. The splice fails if the scratch session added or removed a
+   cell, or if a changed net has other pins there. The run record gives
+   the spares used, the new wires and the timing of the changed registers.
 
 The masks of M1 to M4 and the vias V1 to V3 between them may change. The
 base layers (every cell in its place, fill too), M5 to M9, the vias V4 and

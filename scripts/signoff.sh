@@ -45,8 +45,7 @@ step scan make check-scan
 step reset make reset-check
 step reset_gates make reset-check-gates
 
-# The change-order revision on this base, its checks and its own sign-off,
-# then the hand-off views of both revisions
+# The change-order revision on this base, its checks and its own sign-off
 step eco make eco
 step eco_compare make eco-compare
 step eco_equiv make eco-equiv-check
@@ -56,6 +55,18 @@ step eco_scan make eco-scan
 step eco_reset make reset-check-gates RESET_NETLIST="$build/eco/final.v" RESET_X_DIR="$build/eco/reset_x"
 step eco_signoff make eco-signoff
 grep -E "^SIGNOFF " "$log_dir/eco_signoff.log" | tail -1
+# The metal revision on the change-order revision, its checks and its own
+# sign-off
+step metal make metal
+step metal_equiv make metal-equiv-check
+step metal_change make metal-change-check
+step metal_measure make metal-measure
+step metal_clock make metal-clock
+step metal_scan make metal-scan
+step metal_reset make metal-reset
+step metal_signoff make metal-signoff
+grep -E "^SIGNOFF " "$log_dir/metal_signoff.log" | tail -1
+# The hand-off views of every revision
 step views make views
 
 echo

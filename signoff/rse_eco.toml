@@ -35,6 +35,11 @@ sdc  = ["constraints/rse_eco_shift.sdc"]
 #  Frozen base
 # ----------------------------------------------------------------------------
 
+# The spare cell groups (spare_g*) that the revision adds, with their inputs
+# tied and their outputs open, are not logic changes to this check, which
+# fails on an except entry that matches no change, so they are not listed.
+# The goal below counts them, and the spare check holds their ties and reach.
+#
 # The revision starts from the signed-off base layout. The clock tree, the
 # outline, the port list and every pin but the playback bus stay as they
 # were, and the logic changes only by sizes and buffers. The pin order is
@@ -44,8 +49,8 @@ sdc  = ["constraints/rse_eco_shift.sdc"]
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["clock_tree", "outline", "ports", "pins", "logic"]
-except = ["pb_*", "spare_g*"]
-reason = "the second stepping moves the playback bus (pb_*) from the west edge to the west half of the south edge, and adds spare cell groups (spare_g*), each of 24 logic cells with open outputs and one tie cell holding their inputs, for metal-only fixes in later revisions"
+except = ["pb_*"]
+reason = "the second stepping moves the playback bus (pb_*) from the west edge to the west half of the south edge"
 
 # ----------------------------------------------------------------------------
 #  Targets
