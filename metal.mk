@@ -192,8 +192,8 @@ METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)_metal.toml
 
 metal-measure: metal-idle-power metal-slvt metal-utilization metal-bumps metal-spares
 
-metal-idle-power: $(METAL)/final.odb | $(METAL_DIRS)
-	GATE_NETLIST=$(METAL)/final.v ACTIVITY_DIR=$(METAL_ACTIVITY) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+metal-idle-power: $(METAL)/final.odb $(METAL_SRC)/applied | $(METAL_DIRS)
+	DESIGN_FILE=design_metal.json GATE_NETLIST=$(METAL)/final.v ACTIVITY_DIR=$(METAL_ACTIVITY) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
 	  WORKLOAD_WINDOW="$(WORKLOAD_WINDOW)" IDLE_WINDOW="$(IDLE_WINDOW)" scripts/idle_activity.sh
 	$(call run_layout,scripts/idle_power.tcl,$(METAL)/logs/idle_power.log,$(METAL_MEASURE_ENV) \
 	  IN_DB=$(METAL)/final.odb PARASITICS=$(METAL)/check.spef SDC_FUNC=$(ECO_SDC) \

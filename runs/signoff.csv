@@ -24,17 +24,17 @@ rse_eco,bench_idle_start_ns,1698.2
 rse_eco,bench_interleave_playback_gbps,345.6
 rse_eco,bench_playback_gbps,345.6
 rse_eco,bench_record_gbps,345.6
-rse_eco,cell_area_um2,19953.9
+rse_eco,cell_area_um2,20129.2
 rse_eco,core_area_um2,82149.8
 rse_eco,die_area_um2,84679.9
-rse_eco,eco_cells_changed,27
+rse_eco,eco_cells_changed,1827
 rse_eco,excepted_endpoints,2992
 rse_eco,exceptions,20
 rse_eco,hold_slack_ns,0.007534
 rse_eco,max_delays_ns,10.7407
 rse_eco,period_ns,0.7407
-rse_eco,power_mw,179.69
-rse_eco,setup_slack_ns,0.015522
+rse_eco,power_mw,179.711
+rse_eco,setup_slack_ns,0.013075
 rse_eco,synth_cells,78258
 rse_eco,timed_endpoints,151112
-rse_eco,wire_length_um,2.03098e+06
+rse_eco,wire_length_um,2.03199e+06

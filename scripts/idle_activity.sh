@@ -43,10 +43,14 @@ cell_models=("$ACTIVITY_DIR"/cells_{R,L,SL}.v "$models/empty.v" sim/ICGx2_ASAP7_
 #  Testbench
 # ----------------------------------------------------------------------------
 
-# The bench's own files and runs, from design.json
-bench=$(python3 - <<'EOF'
+# The bench's own files and runs, from the design file (the metal revision's
+# names its patched bench)
+design_file=${DESIGN_FILE:-design.json}
+[ -f "$design_file" ] || fail "no design file $design_file"
+bench=$(DESIGN_FILE=$design_file python3 - <<'EOF'
 import json
-bench = json.load(open("design.json"))["bench"]
+import os
+bench = json.load(open(os.environ["DESIGN_FILE"]))["bench"]
 print(bench["top"])
 print(" ".join(bench["files"]))
 for args in bench["plusargs"]:
@@ -54,12 +58,12 @@ for args in bench["plusargs"]:
     if words[0] in ("+test=workload", "+test=idle"):
         print(args)
 EOF
-) || fail "design.json has no bench"
+) || fail "$design_file has no bench"
 top=$(sed -n 1p <<<"$bench")
 read -r -a bench_files <<<"$(sed -n 2p <<<"$bench")"
 workload_args=$(grep '^+test=workload' <<<"$bench")
 idle_args=$(grep '^+test=idle' <<<"$bench")
-[ -n "$workload_args" ] && [ -n "$idle_args" ] || fail "design.json lacks the workload or idle run"
+[ -n "$workload_args" ] && [ -n "$idle_args" ] || fail "$design_file lacks the workload or idle run"
 [ "${ACTIVITY_SCOPE%%/*}" = "$top" ] || fail "ACTIVITY_SCOPE $ACTIVITY_SCOPE is not under $top"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,196 @@
+.. ============================================================================
+..  release12.rst                   Spares and the metal revision, release 1.2
+.. ============================================================================
+
+====================================================
+Dianthus-RSE release 1.2 run record
+====================================================
+
+1 Spare cells in the change-order revision
+==========================================
+
+Run e29 is the change-order revision of release 1.1 (run e28) with the spare
+groups of plan section 11.1, built by ``make eco`` at the revision's 4
+threads on the base of release 1.1 (run b44). A first try put the tie-net
+hook into the common hooks file, whose content every base stage stamps, so
+three base stages ran again before the run was stopped; their files and
+stamps were copied back from release 1.1's build folder, the hook moved to a
+file that only the change-order stages read, and ``make`` then ran no base
+stage. The placement stage placed 72 groups,
+63 on the 30 um grid and 9 for registers that lay more than 35 um from every
+grid group (4 of them in the north band, 4 in the gap between the pair
+backs and 1 at x = 201 um), 1,800 cells with their ties. The stage report gives each group's
+centre and the span of its cells, the widest 25 um (half perimeter). The
+figures of the revision are set beside those of run e28 in the following
+table; the layout tool's own routed timing of run e29 is +16.5 ps setup at
+SS and +10.1 ps hold at FF.
+
+============================== ==================== ====================
+Figure                         e28 (release 1.1)    e29 (spares)
+============================== ==================== ====================
+Cells added and moved          27                   1,827 (1.66% of 110,063)
+Cells resized                  48                   48
+Router and antenna violations  0 and 0              0 and 0
+Clock insertion SS, TT, FF     360.7, 285.3, 249.9  360.7, 285.3, 249.9 ps
+Idle ratio                     5.69%                5.72%
+SLVT share                     11.82%               11.63% (11.82% without spares)
+Final utilization              69.75%               69.96%
+Spare check                    n/a                  72 groups, farthest register 40.0 um, at least 68 free spares within 80 um
+============================== ==================== ====================
+
+The first build held the tie nets to no layer range, and the router took the
+tie net of group 63 onto M5 and M6, where a metal fix could not move its
+pins. The tie nets are now held to M2 to M4, and run e29 is the build with
+that hold. An earlier placement put the register-group rule at 40 um, and
+the spare check, which measures to the centre of the placed cells, found
+``u_egress.g_port[0].sent_last`` 41.7 um from its nearest group; the rule now
+stands 5 um inside the check's bound.
+
+2 Metal revision rounds
+=======================
+
+The metal revision is built by ``make metal`` from run e29. The changed
+cone, from a register-by-register comparison of the base's synthesized
+netlist and the patched RTL's, held the 32 bits of ``CPL_STRAY``. The two
+bits of the APB read data register were mapped but not shown to differ by
+that comparison, which stops at the differences it finds; the equivalence
+proof of the routed netlist decides them. The rounds that decided the
+method are listed in the following table, each timed by the layout tool on
+its own extraction at SS.
+
+===== ============================================================ ============ =====================
+Round Mapping                                                      Setup (ps)   Result
+===== ============================================================ ============ =====================
+1     reset pins moved to the ``PB_UNITS`` clear tree's nearest    -174.8       tree's last net late
+      net on M1 to M4
+2     as 1, with group 22                                          n/a          3 router violations
+3     clear taken at the clear gate, buffer chains                 -80.0        bit 0 late
+4     start rebuilt from its four registers, joined near its       -17.9        kept
+      source pair, inverter chains
+5     start joined by its loads, 60 um hops, NAND2 and AOI21       -13.8        kept, run m1
+      joins, AND2s at the data inputs first
+===== ============================================================ ============ =====================
+
+Round 1 showed two faults of the first plan. The ``PB_UNITS`` clear net
+reaches the counter's cluster at 829 ps, one inverter from a net on M5, and
+that net takes don't-cares under the ``PB_UNITS`` clock gate (its cone
+starts at ``pb_last_sent``), so it is not the clear alone. The start is
+therefore rebuilt from the registers it comes from (plan section 11.2,
+step 4). In round 2 the router left three end-of-line spacing violations on
+M2 between the input stubs of an AND2 of group 22 (two AND2s of the group
+were tried), and the group is left out by ``eco/metal_avoid.txt``. The
+rounds between 4 and 5 moved the join, the hop length, the chunk sizes, the
+join gates and the spare preferences; others that lost slack were not kept
+(the order of regions and of chunk kinds, layer holds on the hops, chunks
+by place, and an AND2 at every data input, at -151 ps).
+
+3 Run m1
+========
+
+Run m1 used 43 spares and routed 79 changed nets with no router violation.
+The kit has no antenna rules. The mapping is listed in the following table
+(from the mapping report of ``eco/metal_map.tcl``, grouped by use).
+
+=========================================== ======= ===========================================
+Use                                         Spares  Cells and groups
+=========================================== ======= ===========================================
+Start, true and inverted terms              2       NOR2 (g67), AND2 (g07)
+Chains to ``CPL_STRAY`` [0]                 10      INVx3 of g67, g18, g17, g16, g15, g14, g07, g06, g04, g13
+Join and AND2 of bit 0                      2       NAND2, AND2 (g21)
+Chains to the cluster of bits 1 to 31       10      INVx3 of g19, g30, g68, g47, g08, g28, g65, g46, g51, g61
+Joins of the cluster                        5       NAND2 (g62 2, g61, g69 2)
+AND2s at data inputs, bits 14 18 21 26 30   5       AND2 (g62)
+Clears of the moved reset pins              7       AOI21 (g62, g61) with INVx1 (g62 2), AND2 (g61, g69 2)
+ID bit 8, term tied off                     1       tie of g69 (the group's tie cell, already placed)
+ID bit 9, added term                        1       OR2 (g69)
+=========================================== ======= ===========================================
+
+The 26 moved reset pins lie on the reset nets ``net17230`` and ``net11426``,
+both on M1 to M4; bits 0, 14 and 26 have their reset on nets that reach M5
+or M7, and bits 18, 21 and 30 have it deeper in a shared cone, so those six
+take an AND2 at the data input. The longest new wires, all on M1 to M4 and
+V1 to V3, are listed in the following table (from the check stage's wire
+report).
+
+============================== ========= ===== ==========================
+Net                            Length    Pins  Layers
+============================== ========= ===== ==========================
+``metal_nstart_r1_true_hop3``  140.6 um  8     M1 to M4, V1 to V3
+``metal_nstart_r1_false_hop0`` 109.6 um  2     M1 to M4, V1 to V3
+``metal_nstart_r0_false_hop2`` 91.1 um   2     M1 to M4, V1 to V3
+``metal_nstart_r0_true_hop5``  87.6 um   2     M1 to M4, V1 to V3
+``metal_nstart_r1_false_hop5`` 85.5 um   8     M1 to M4, V1 to V3
+============================== ========= ===== ==========================
+
+The masks that changed are M1 to M4 and V1 to V3. The sign-off's frozen
+check against run e29's final DEF (partial run sm1, below) kept the base
+layers, the fill, M5 to M9, V4 to V9, the clock tree, the outline, the ports,
+the pins and their order: 17 of 17 items passed.
+
+The timing of the changed registers is set against run e29 in the following
+table, from the sign-off's own extraction (runs se8 and sm1, SS for setup,
+FF for hold). The layout tool's extraction gives the far bits of the
+cluster 32 ps less: -13.8 ps at ``CPL_STRAY`` [31] and [28], which the check
+stage lets through to the sign-off (plan section 11.2, step 7).
+
+=============================== =========== =========== =========== ===========
+Register                        Setup e29   Setup m1    Hold e29    Hold m1
+=============================== =========== =========== =========== ===========
+``CPL_STRAY`` [28]              +81.3 ps    +18.5 ps    +29.0 ps    +29.7 ps
+``CPL_STRAY`` [31]              +80.9 ps    +18.6 ps    +32.3 ps    +32.5 ps
+``CPL_STRAY`` [23]              +94.1 ps    +22.4 ps    +22.7 ps    +23.4 ps
+Worst of the 34 changed         +69.4 ps    +18.5 ps    +14.7 ps    +14.8 ps
+Whole design                    +15.5 ps    +14.9 ps    +7.5 ps     +7.5 ps
+=============================== =========== =========== =========== ===========
+
+The routed netlist of run m1 is equivalent to the patched RTL (``make
+metal-equiv-check``, 117 s), and the change-order netlist is not (``make
+metal-change-check``, which must find a difference). The own measurements
+of run m1 pass: clock insertion 360.7, 285.3 and 249.9 ps at SS, TT and FF,
+idle ratio 5.71% (on the patched bench; the frozen bench fails on the metal
+netlist, because it reads the old version), SLVT share 11.63%, utilization
+69.96%, 16 of 16 scan chains, the four-state reset check, the bump points,
+and the spare check (1,686 free logic spares, farthest register 40.0 um).
+
+4 Sign-off runs
+===============
+
+The sign-off runs of this release are listed in the following table.
+
+===== ================ ======================================================== ===========================
+Run   Configuration    Scope                                                    Verdict
+===== ================ ======================================================== ===========================
+se7   ``rse_eco``      whole, with ``--record``, stopped once frozen failed      frozen 5 of 6: ``except``
+                                                                                entry ``spare_g*`` matched
+                                                                                no change
+se8   ``rse_eco``      whole, with ``--record``                                 ``SIGNOFF PASS rse_eco: 29
+                                                                                passed``
+sm1   ``rse_metal``    ``--only frozen,slack,structure``                        3 passed
+===== ================ ======================================================== ===========================
+
+The main figures of run se8 are set beside those of release 1.1's run se5
+in the following table.
+
+============================== ============== ==============
+Figure                         se5 (e28)      se8 (e29)
+============================== ============== ==============
+Setup at SS, 52% budgets       +15.5 ps       +13.1 ps
+Hold                           +7.5 ps        +7.5 ps
+Port skew at SS                19.4 ps        19.4 ps
+Clock slew at TT               27.8 ps        27.8 ps
+Static drop, VDD and VSS       2.77%, 2.89%   2.77%, 2.89%
+Power at the workload          179.69 mW      179.71 mW
+Cells added or moved           27             1,827 (goal 3,301)
+============================== ============== ==============
+
+The lines of ``runs/signoff.csv`` for ``rse_eco`` are now those of run se8.
+
+5 Not run or not judged
+=======================
+
+The comparison that finds the changed cone lists the differences it finds
+and need not find all of them; the two read data bits rest on the
+equivalence proof. The layout tool's and the sign-off's extractions differ
+by about 32 ps on the long new wires, and the figures above are the
+sign-off's. The release bars (``--release``) have not been run on the three
+levels of this release.

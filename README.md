@@ -19,6 +19,13 @@ trunk and taps are drawn over the floorplan in
 
 ## Status
 
+Release 1.2 is in progress (section Release 1.2): the change-order revision
+now carries 72 groups of spare cells and is signed off again (run se8,
+`SIGNOFF PASS rse_eco: 29 passed`), and a third database, the metal
+revision, carries the functional change of interface section 8 in the
+wiring of M1 to M4 alone. The base is release 1.1's, unchanged. Release 1.1
+stands until release 1.2 is marked.
+
 Release 1.1 is marked (section Release 1.1) and signed off. One `make
 signoff` from a clean clone of commit 542ade0 built both revisions and their
 views, and ended with all 18 of its steps passed. The sign-off command
@@ -58,6 +65,53 @@ the release runs in `runs/signoff_release11.rst` (1.1) and
 | Change-order revision | closed: built by `make eco`, compared, proved equivalent, measured, and run se5 gives SIGNOFF PASS, 29 checks, frozen tree, outline, pins and logic kept |
 | Hand-off views and integration notes | closed: built by `make views` for both revisions in the release run; `doc/integration.rst` |
 | Release 1.1 | marked; release bars pass on both revisions (runs s7 and se6, section Release 1.1) |
+
+## Release 1.2
+
+Release 1.2 is built from commit 542ade0's base (release 1.1, run b44) and
+adds spare cells to the second stepping and a metal revision for a third
+mask set (plan section 11, `runs/release12.rst`). The figures below are from
+the build folder of this release on commit 8cf66e3 and later commits that
+change no build input, and name their runs. The three databases are listed
+in the following table.
+
+| Revision | Stepping | Layout | Sign-off | Verdict |
+|---|---|---|---|---|
+| Base | first | b44 (release 1.1) | s6 (release 1.1) | `SIGNOFF PASS rse: 28 passed` |
+| Change order with spares | second | e29 | se8 | `SIGNOFF PASS rse_eco: 29 passed` |
+| Metal, functional change | second, metal only | m1 | sm1 partial: frozen, slack, structure pass; whole run sm2 not yet recorded | open |
+
+The spare cells are counted apart from the design's size, which stays the
+synthesized netlist's 78,258 cells: 72 groups of 24 LVT logic cells and one
+tie cell each, 1,728 logic spares and 72 ties, placed on free sites by the
+change-order placement stage with no other cell moved. The metal revision
+used 43 of them (42 logic cells and one group's tie).
+
+| Target | Limit | Change order with spares | Metal revision | Source |
+|---|---|---|---|---|
+| Setup at SS, 52% budgets | 0 ps or more | +13.1 ps (release 1.1: +15.5) | +14.9 ps; changed registers +18.5 ps | se8; sm1 |
+| Hold | 0 ps or more | +7.5 ps | +7.5 ps; changed registers +14.8 ps at FF | se8; sm1 |
+| Cells added or moved | 3% of 110,063 (3,301) | 1,827 (spares, ties and the change order's own 27) | none against e29 | `make eco-compare`, se8 goal; m1 |
+| Masks changed | M1 to M4 and V1 to V3 only | all layers (second stepping) | M1 to M4, V1 to V3; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept | sm1 frozen, 17 of 17 |
+| Equivalence | proved | to the frozen RTL (se8, `make eco-equiv-check`) | to the patched RTL (`make metal-equiv-check`); the change-order netlist is not | m1 |
+| Spare reach | a group within 40 um of every register, 48 free spares within 80 um | 40.0 um, 68 | 40.0 um, 68 (1,686 free) | `make eco-spares`, `make metal-spares` |
+| Clock insertion | 380 ps | 360.7, 285.3, 249.9 ps at SS, TT, FF | same | `make eco-clock`, `make metal-clock` |
+| Port skew | 37.0 ps | 19.4 ps at SS | see sm2 | se8 |
+| Static drop | 3% per rail | VDD 2.77%, VSS 2.89% | see sm2 | se8 |
+| Idle power | 15% of full load | 5.72% | 5.71% (patched bench) | `make eco-measure`, `make metal-measure` |
+| SLVT share | 35% | 11.63%, 11.82% without spares | 11.63% | same |
+| Utilization, final | none | 69.96% | 69.96% | same |
+| Scan, reset | 16 chains; no unknown control output | pass | pass | `make eco-scan`, `make metal-scan`, reset checks |
+| Bench on the patched sources | 12 runs, coverage 90%, mutants | n/a | 12 of 12 pass; 934 of 934 lines, 376 of 376 branches; mutants 27 of 30, 18 of 20 | partial sign-off runs of the function checks |
+
+Open in this release: the whole sign-off of the metal revision (sm2), the
+release bars of the three levels, and the views of the metal revision in a
+release run. The layout tool's extraction times the counter's far bits
+13.8 ps short of setup at SS, where the sign-off's own extraction gives
+them 18.5 ps to spare; the check stage lets a miss of up to 14 ps through to
+the sign-off. The frozen check of the change-order configuration does not
+list the spares under `except`: it counts them as no logic change and failed
+on the entry (run se7), so the goal and the spare check hold them instead.
 
 ## Release 1.1
 
