@@ -177,10 +177,16 @@ metal-equiv-check: $(METAL)/final.odb $(METAL_SRC)/applied
 	  --lib "$(LIB_FILES)" --lef "$(LEF_FILES)" --threads $(EQUIV_THREADS) $(METAL_RTL_FILES)
 
 # The change-order revision against the patched RTL must differ, since the
-# patch changes the function.
+# patch changes the function. Only a found difference passes; no answer, a
+# refused input or a crash fails.
+METAL_CHANGE_NETLIST ?= $(ECO)/repair.def
+
 metal-change-check: $(ECO)/repair.odb $(METAL_SRC)/applied
-	! tools/equiv.sh --top $(DESIGN) --netlist $(ECO)/repair.def --out $(METAL)/unchanged \
-	  --lib "$(LIB_FILES)" --lef "$(LEF_FILES)" --threads $(EQUIV_THREADS) $(METAL_RTL_FILES)
+	tools/equiv.sh --top $(DESIGN) --netlist $(METAL_CHANGE_NETLIST) --out $(METAL)/unchanged \
+	  --lib "$(LIB_FILES)" --lef "$(LEF_FILES)" --threads $(EQUIV_THREADS) $(METAL_RTL_FILES) || true
+	@grep -q '^not equivalent (exit 1,' $(METAL)/unchanged/result.txt \
+	  || { echo "metal-change-check: FAIL, $$(cat $(METAL)/unchanged/result.txt 2>/dev/null || echo no result)"; exit 1; }
+	@echo "metal-change-check: PASS, the change-order netlist differs from the patched RTL"
 
 # ----------------------------------------------------------------------------
 #  Own measurements of the revision

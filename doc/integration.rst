@@ -527,3 +527,27 @@ Beyond these, the views themselves have the limits stated in sections 2.2,
 ``scan_en`` has no arc in the models, the insertion of ``apb_clk`` was read
 once outside ``make check-clock`` (section 4.2), and timing through the
 SRAMs rests on their typical view.
+
+12 Release 1.2
+==============
+
+Release 1.2 keeps the base of release 1.1 (run b44) and changes the second
+stepping in two ways. The change-order revision (run e29) now carries 72
+groups of spare cells for later metal fixes, and a metal revision (run m1)
+changes only the masks of M1 to M4 and V1 to V3 of the second stepping to
+carry the functional change of the interface specification, section 8
+(``ID`` version 0x02, and ``CPL_STRAY`` cleared at each playback start).
+Pins, outline, clock tree, timing budgets and supply of the metal revision
+are those of the change-order revision, so sections 3.2, 4 and 7 hold for
+it, and its views come from ``make views REVISION=metal`` into
+``build/views/metal``.
+
+The spares are LVT cells in groups of 24 with one ``TIELOx1`` each, tied low,
+outputs open, fixed and kept from optimization, with their tie nets on M2 to
+M4 (plan section 11.1). Every register has a group within 40 um and at least
+48 free spare logic cells within 80 um (``make eco-spares``). The metal
+revision used 43 of them, and 1,686 free logic spares remain. Group 22 is
+left out of metal fixes, because the router could not reach the input pins
+of its AND2s without spacing violations on M2 (``eco/metal_avoid.txt``).
+Software tells the revisions apart by ``ID`` [15:8], which reads 0x01 on
+the first two and 0x02 on the metal revision.
