@@ -1066,14 +1066,13 @@ core, starting 15 um inside its lower left corner, which gives 8 columns and
 30 um of free sites in runs of 2 um or more. Centres inside macros, or in
 channels already full, take none. Where a register then lies more than
 35 um from every group centre, the free sites nearest to it take one more
-group, 5 um inside the check's bound because a group's cells spread around
-its centre,
-until none is left (the north band is the known case, since the top grid row
-stands about 20 um below it). The groups thus fall in the channels, the
-strips, the gap between the pair backs, the macro row gaps and the south
-band, and their number follows from the layout. The trial on the release 1.1
-layout (run e28) gave 65 grid groups, about 1,600 spares and 65 ties before
-the extra ones. Each group's cells stand on the free sites nearest to its
+group, until none is left. This bound is 5 um inside the check's, because a
+group's cells spread around its centre. The north band is the known case,
+since the top grid row stands about 20 um below it. The groups thus fall in
+the channels, the strips, the gap between the pair backs, the macro row gaps
+and the south band, and their number follows from the layout: run e29 has
+72 groups, 63 on the grid and 9 for registers, with 1,728 logic spares and
+72 ties. Each group's cells stand on the free sites nearest to its
 centre, so that one tie net of a few um holds their inputs. One ``TIELOx1``
 thus drives 48 inputs; the tie net is static, and the kit's Liberty sets no
 capacitance or fanout limit on it.
@@ -1121,8 +1120,8 @@ The metal revision is built from the routed change-order revision by the
 following steps, each a scripted stage of ``make metal``.
 
 1. **Patches.** The RTL, model and bench changes of interface section 8 are
-   patches under ``eco/``. The stage copies ``rtl/``, ``model/`` and ``tb/``
-   into the metal revision's build folder and applies them there; a patch
+   patches under ``eco/``. The stage copies ``rtl/``, ``model/``, ``tb/`` and
+   ``sim/`` into the metal revision's build folder and applies them there; a patch
    that does not apply fails the stage. The frozen sources stay as they are,
    and the metal revision's design file names the copy, so that the bench,
    coverage, mutants, equivalence and sign-off all read the patched
@@ -1130,11 +1129,15 @@ following steps, each a scripted stage of ``make metal``.
 2. **Resynthesis.** The patched copy is synthesized with the base's script
    and settings. This netlist is the reference of the equivalence proof of
    the routed metal netlist.
-3. **Changed cone.** The change-order revision's netlist is compared with the
-   resynthesized netlist, register by register. The registers whose next
-   state differs are the changed cone: ``CPL_STRAY`` [31:0] and ``ID``'s
-   bits 8 and 9 of the APB read data register. The stage fails if the ECO
-   list of step 4 names any other register or misses one of these.
+3. **Changed cone.** The base's synthesized netlist, which the change-order
+   revision is proved equal to, is compared with the resynthesized one,
+   register by register, with registers and clock gates paired by name.
+   The registers found to differ make the changed cone, expected to be
+   ``CPL_STRAY`` [31:0] and bits 8 and 9 of the APB read data register.
+   The mapping fails if a register found to differ is not on its list. The
+   comparison stops at the differences it finds, so a listed register that
+   it did not show to differ is only noted, and the proof of the routed
+   netlist against the patched RTL decides.
 4. **Mapping.** For each changed register the new next state is written as
    its old next state and one new term, as listed in the following table.
    The existing nets that the terms need are found by query from named
