@@ -56,6 +56,17 @@ value  = "cells_added + cells_moved + cells_removed + cells_resized"
 max    = 0
 
 # ----------------------------------------------------------------------------
+#  Faults
+# ----------------------------------------------------------------------------
+
+# The patched copy of the sources, with the frozen RTL put back, must fail the
+# patched bench, so that a patch left out of the copy cannot pass.
+[[fault]]
+name  = "frozen_rtl_in_the_copy"
+build = "cp rtl/rse_playback.sv rtl/rse_regs.sv build/metal/src/rtl/"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 #  Macros
 # ----------------------------------------------------------------------------
 
