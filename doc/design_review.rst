@@ -296,8 +296,8 @@ following table with the response and the check or run that covers each.
    * - SR-8
      - A patch can reach one consumer of the metal revision and not another, or a stale copy can be read
      - medium
-     - One copy, remade by content, serves bench, synthesis, equivalence and sign-off through one design file; the patched bench was run on the unpatched RTL and fails there.
-     - patched bench on the unpatched RTL (fails); ``rse_metal`` bench, ``equiv`` and ``rtl``
+     - One copy, remade by content, serves bench, synthesis, equivalence and sign-off through one design file; the patched bench was run on the unpatched RTL and fails there, and a sign-off fault plants the frozen RTL in the copy.
+     - ``rse_metal`` fault ``frozen_rtl_in_the_copy`` (partial run, 1 of 1); ``rse_metal`` bench, ``equiv`` and ``rtl``
    * - SR-9
      - Removing the bit 8 term may need a 1, the tie fanout is unchecked, and the spares dilute the SLVT share
      - low
