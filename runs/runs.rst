@@ -124,6 +124,13 @@ runs/clock_insertion.rst. Their area was not recorded. The tree-stage trials
 of a fixed clock trunk (t1 to t3) stopped before routing and are in
 runs/clock_insertion.rst as well.
 
+Runs e29 and m1 are the layouts of release 1.2 (runs/release12.rst): e29 is
+the change-order revision of run e28 with 72 spare groups, and m1 the metal
+revision built from it, whose fix was set in five rounds. Sign-off run se8
+passed on e29; run se7 on an earlier configuration stopped at its frozen
+check, and run sm1 was a partial run of the metal revision's frozen, slack
+and structure checks.
+
 Run b44 is the release run of release 1.1 from a clean clone of commit
 542ade0 at 8 threads (runs/signoff_release11.rst). Its final DEF is that of
 trial b43 byte for byte. Sign-off runs s6 (base) and se5 (revision, run
