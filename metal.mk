@@ -165,7 +165,16 @@ $(METAL)/images/final.png: $(METAL_STAMPS)/image_final
 	@mkdir -p $(@D)
 	DEF=$(METAL)/final.def IMAGE=$@ $(PICTURE) flow/image.tcl > $(METAL)/logs/image_final.log 2>&1
 
-metal: $(METAL_GDS) $(METAL)/images/final.png $(METAL_NETLIST)
+# The fix's wires and the spares over the floorplan
+$(METAL_STAMPS)/image_fix: $(METAL)/final.odb FORCE | $(METAL_DIRS)
+	$(call stamp,$(METAL)/final.def $(METAL)/changed_nets.txt flow/metal_image.tcl,)
+
+$(METAL)/images/fix.png: $(METAL_STAMPS)/image_fix
+	@mkdir -p $(@D)
+	DEF=$(METAL)/final.def CHANGED_NETS=$(METAL)/changed_nets.txt IMAGE=$@ $(PICTURE) flow/metal_image.tcl \
+	  > $(METAL)/logs/image_fix.log 2>&1
+
+metal: $(METAL_GDS) $(METAL)/images/final.png $(METAL)/images/fix.png $(METAL_NETLIST)
 
 # ----------------------------------------------------------------------------
 #  Checks of the revision
