@@ -88,8 +88,8 @@ by place, and an AND2 at every data input, at -151 ps).
 ========
 
 Run m1 used 43 spares and routed 79 changed nets with no router violation.
-The fix's new wires (green), the nets whose pins changed (blue) and the
-spare groups (yellow) are drawn over the floorplan in
+The fix's new and changed nets (green) and the spare groups (yellow) are
+drawn over the floorplan in
 ``runs/images/metal_fix_m1.png`` (``flow/metal_image.tcl``): the two chains
 run from the start's registers in the north-west along the north row gap to
 the counter in the north-east, and down the west channel to bit 0 in the
