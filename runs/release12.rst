@@ -134,7 +134,8 @@ layers, the fill, M5 to M9, V4 to V9, the clock tree, the outline, the ports,
 the pins and their order: 17 of 17 items passed.
 
 The timing of the changed registers is set against run e29 in the following
-table, from the sign-off's own extraction (runs se8 and sm1, SS for setup,
+table, from the sign-off's own extraction (runs se8 and sm1, whose timing
+run sm2 repeated to the digit, SS for setup,
 FF for hold). The layout tool's extraction gives the far bits of the
 cluster 32 ps less: -13.8 ps at ``CPL_STRAY`` [31] and [28], which the check
 stage lets through to the sign-off (plan section 11.2, step 7).
@@ -172,7 +173,22 @@ se7   ``rse_eco``      whole, with ``--record``, stopped once frozen failed     
 se8   ``rse_eco``      whole, with ``--record``                                 ``SIGNOFF PASS rse_eco: 29
                                                                                 passed``
 sm1   ``rse_metal``    ``--only frozen,slack,structure``                        3 passed
+sm2   ``rse_metal``    whole, with ``--record``                                 ``SIGNOFF PASS rse_metal:
+                                                                                29 passed``
 ===== ================ ======================================================== ===========================
+
+Run sm2 gave setup +14.9 ps and hold +7.5 ps, static drop 2.77% and 2.89%,
+port skew 19.4 ps, clock slew 27.8 ps, power 179.71 mW, 78,658 cells in the
+patched RTL's synthesis (78,258 in the base's), no cell changed against run
+e29 (goal ``metal_cells_changed``), 100% of lines and branches covered,
+mutants 27 of 30 and 18 of 20, and gate-level simulation 24 of 24. Its frozen
+check kept every item of ``[frozen]``, and its equivalence and RTL checks
+proved the routed netlist against the resynthesized and the patched RTL.
+Its process tree peaked at 29.6 GB (sampled every 20 s). The lines of
+``runs/signoff.csv`` for ``rse_metal`` are those of run sm2. A partial run
+of the faults check, on the configuration with the fault added after run
+sm2 started, passed: the frozen RTL put back into the patched copy fails the
+bench.
 
 The main figures of run se8 are set beside those of release 1.1's run se5
 in the following table.

@@ -23,8 +23,10 @@ Release 1.2 is in progress (section Release 1.2): the change-order revision
 now carries 72 groups of spare cells and is signed off again (run se8,
 `SIGNOFF PASS rse_eco: 29 passed`), and a third database, the metal
 revision, carries the functional change of interface section 8 in the
-wiring of M1 to M4 alone. The base is release 1.1's, unchanged. Release 1.1
-stands until release 1.2 is marked.
+wiring of M1 to M4 alone and is signed off (run sm2, `SIGNOFF PASS
+rse_metal: 29 passed`). The base is release 1.1's, unchanged. The release
+bars of the three levels are still to run, so release 1.1 stands until
+release 1.2 is marked.
 
 Release 1.1 is marked (section Release 1.1) and signed off. One `make
 signoff` from a clean clone of commit 542ade0 built both revisions and their
@@ -79,7 +81,7 @@ in the following table.
 |---|---|---|---|---|
 | Base | first | b44 (release 1.1) | s6 (release 1.1) | `SIGNOFF PASS rse: 28 passed` |
 | Change order with spares | second | e29 | se8 | `SIGNOFF PASS rse_eco: 29 passed` |
-| Metal, functional change | second, metal only | m1 | sm1 partial: frozen, slack, structure pass; whole run sm2 not yet recorded | open |
+| Metal, functional change | second, metal only | m1 | sm2 | `SIGNOFF PASS rse_metal: 29 passed` |
 
 The spare cells are counted apart from the design's size, which stays the
 synthesized netlist's 78,258 cells: 72 groups of 24 LVT logic cells and one
@@ -89,24 +91,29 @@ used 43 of them (42 logic cells and one group's tie).
 
 | Target | Limit | Change order with spares | Metal revision | Source |
 |---|---|---|---|---|
-| Setup at SS, 52% budgets | 0 ps or more | +13.1 ps (release 1.1: +15.5) | +14.9 ps; changed registers +18.5 ps | se8; sm1 |
-| Hold | 0 ps or more | +7.5 ps | +7.5 ps; changed registers +14.8 ps at FF | se8; sm1 |
+| Setup at SS, 52% budgets | 0 ps or more | +13.1 ps (release 1.1: +15.5) | +14.9 ps; changed registers +18.5 ps | se8; sm2 |
+| Hold | 0 ps or more | +7.5 ps | +7.5 ps; changed registers +14.8 ps at FF | se8; sm2 |
 | Cells added or moved | 3% of 110,063 (3,301) | 1,827 (spares, ties and the change order's own 27) | none against e29 | `make eco-compare`, se8 goal; m1 |
-| Masks changed | M1 to M4 and V1 to V3 only | all layers (second stepping) | M1 to M4, V1 to V3; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept | sm1 frozen, 17 of 17 |
-| Equivalence | proved | to the frozen RTL (se8, `make eco-equiv-check`) | to the patched RTL (`make metal-equiv-check`); the change-order netlist is not | m1 |
+| Masks changed | M1 to M4 and V1 to V3 only | all layers (second stepping) | M1 to M4, V1 to V3; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept; no cell added, moved, removed or resized | sm2 frozen, 17 of 17, and goal |
+| Equivalence | proved | to the frozen RTL (se8, `make eco-equiv-check`) | to the resynthesized and to the patched RTL (sm2 equiv and rtl, `make metal-equiv-check`); the change-order netlist is not (`make metal-change-check`) | sm2, m1 |
 | Spare reach | a group within 40 um of every register, 48 free spares within 80 um | 40.0 um, 68 | 40.0 um, 68 (1,686 free) | `make eco-spares`, `make metal-spares` |
 | Clock insertion | 380 ps | 360.7, 285.3, 249.9 ps at SS, TT, FF | same | `make eco-clock`, `make metal-clock` |
-| Port skew | 37.0 ps | 19.4 ps at SS | see sm2 | se8 |
-| Static drop | 3% per rail | VDD 2.77%, VSS 2.89% | see sm2 | se8 |
+| Port skew | 37.0 ps | 19.4 ps at SS | 19.4 ps at SS | se8, sm2 |
+| Static drop | 3% per rail | VDD 2.77%, VSS 2.89% | VDD 2.77%, VSS 2.89% | se8, sm2 |
+| Power at the workload | none | 179.71 mW | 179.71 mW | se8, sm2 |
 | Idle power | 15% of full load | 5.72% | 5.71% (patched bench) | `make eco-measure`, `make metal-measure` |
 | SLVT share | 35% | 11.63%, 11.82% without spares | 11.63% | same |
 | Utilization, final | none | 69.96% | 69.96% | same |
 | Scan, reset | 16 chains; no unknown control output | pass | pass | `make eco-scan`, `make metal-scan`, reset checks |
-| Bench on the patched sources | 12 runs, coverage 90%, mutants | n/a | 12 of 12 pass; 934 of 934 lines, 376 of 376 branches; mutants 27 of 30, 18 of 20 | partial sign-off runs of the function checks |
+| Bench on the patched sources | 12 runs, coverage 90%, mutants | n/a | 16 of 16 bench items; 934 of 934 lines, 376 of 376 branches; mutants 27 of 30, 18 of 20; gate-level 24 of 24 | sm2 |
+| Patched copy, fault planted | bench must fail on the frozen RTL in the copy | n/a | fails, as it must | partial run of the faults check |
 
-Open in this release: the whole sign-off of the metal revision (sm2), the
-release bars of the three levels, and the views of the metal revision in a
-release run. The layout tool's extraction times the counter's far bits
+Open in this release: the release bars of the three levels, and one `make
+signoff` from a clean checkout over all three. The sign-offs cannot run side
+by side on this machine: run sm2's process tree peaked at 29.6 GB, and
+three would need about 90 GB of its 47 GB, so they run one after another
+(75 to 80 minutes each). The views of all three revisions pass their check
+(15 of 15 each) in this build folder. The layout tool's extraction times the counter's far bits
 13.8 ps short of setup at SS, where the sign-off's own extraction gives
 them 18.5 ps to spare; the check stage lets a miss of up to 14 ps through to
 the sign-off. The frozen check of the change-order configuration does not
