@@ -175,6 +175,8 @@ se8   ``rse_eco``      whole, with ``--record``                                 
 sm1   ``rse_metal``    ``--only frozen,slack,structure``                        3 passed
 sm2   ``rse_metal``    whole, with ``--record``                                 ``SIGNOFF PASS rse_metal:
                                                                                 29 passed``
+sm3   ``rse_metal``    ``--release``, same build folder, commit b048d3e          ``SIGNOFF PASS rse_metal:
+                                                                                31 passed``
 ===== ================ ======================================================== ===========================
 
 Run sm2 gave setup +14.9 ps and hold +7.5 ps, static drop 2.77% and 2.89%,
@@ -214,5 +216,7 @@ The comparison that finds the changed cone lists the differences it finds
 and need not find all of them; the two read data bits rest on the
 equivalence proof. The layout tool's and the sign-off's extractions differ
 by about 32 ps on the long new wires, and the figures above are the
-sign-off's. The release bars (``--release``) have not been run on the three
-levels of this release.
+sign-off's. The release bars ran on the metal revision alone (run sm3, which
+also passed the planted fault and the record check of 22 figures against
+run sm2); they have not been run on the base and the change-order revision
+of this release.

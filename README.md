@@ -81,7 +81,7 @@ in the following table.
 |---|---|---|---|---|
 | Base | first | b44 (release 1.1) | s6 (release 1.1) | `SIGNOFF PASS rse: 28 passed` |
 | Change order with spares | second | e29 | se8 | `SIGNOFF PASS rse_eco: 29 passed` |
-| Metal, functional change | second, metal only | m1 | sm2 | `SIGNOFF PASS rse_metal: 29 passed` |
+| Metal, functional change | second, metal only | m1 | sm2; release bars sm3 | `SIGNOFF PASS rse_metal: 29 passed`; `--release`: `SIGNOFF PASS rse_metal: 31 passed` |
 
 The spare cells are counted apart from the design's size, which stays the
 synthesized netlist's 78,258 cells: 72 groups of 24 LVT logic cells and one
@@ -108,8 +108,9 @@ used 43 of them (42 logic cells and one group's tie).
 | Bench on the patched sources | 12 runs, coverage 90%, mutants | n/a | 16 of 16 bench items; 934 of 934 lines, 376 of 376 branches; mutants 27 of 30, 18 of 20; gate-level 24 of 24 | sm2 |
 | Patched copy, fault planted | bench must fail on the frozen RTL in the copy | n/a | fails, as it must | partial run of the faults check |
 
-Open in this release: the release bars of the three levels, and one `make
-signoff` from a clean checkout over all three. The sign-offs cannot run side
+Open in this release: the release bars of the base and the change-order
+revision (the metal revision's passed, run sm3, on commit b048d3e with this
+build folder), and one `make signoff` from a clean checkout over all three. The sign-offs cannot run side
 by side on this machine: run sm2's process tree peaked at 29.6 GB, and
 three would need about 90 GB of its 47 GB, so they run one after another
 (75 to 80 minutes each). The views of all three revisions pass their check
