@@ -67,14 +67,18 @@ the release runs in `runs/signoff_release11.rst` (1.1) and
 | Change-order revision | closed: built by `make eco`, compared, proved equivalent, measured, and run se5 gives SIGNOFF PASS, 29 checks, frozen tree, outline, pins and logic kept |
 | Hand-off views and integration notes | closed: built by `make views` for both revisions in the release run; `doc/integration.rst` |
 | Release 1.1 | marked; release bars pass on both revisions (runs s7 and se6, section Release 1.1) |
+| Release 1.2, spares in the change-order revision | closed: run e29, sign-off se8 PASS, spare check passes |
+| Release 1.2, metal revision | closed: run m1, sign-off sm2 PASS, release bars sm3 PASS |
+| Release 1.2, marking | open: release bars of base and change-order revision, and one `make signoff` from a clean checkout over all three |
 
 ## Release 1.2
 
 Release 1.2 is built from commit 542ade0's base (release 1.1, run b44) and
 adds spare cells to the second stepping and a metal revision for a third
-mask set (plan section 11, `runs/release12.rst`). The figures below are from
-the build folder of this release on commit 8cf66e3 and later commits that
-change no build input, and name their runs. The three databases are listed
+mask set (plan section 11, `runs/release12.rst`). The layouts (runs e29 and
+m1) were built from the inputs of commit 8cf66e3; the own measurements and
+sign-off runs se8, sm1, sm2 and sm3 ran on that build folder with the
+scripts of commits up to b048d3e. Every figure below names its run. The three databases are listed
 in the following table.
 
 | Revision | Stepping | Layout | Sign-off | Verdict |
