@@ -624,11 +624,14 @@ note "ID bit $::env(METAL_ID_NEW_BIT): [$gate getName] ORs [$old getName] with [
 #  Changed cone
 # ----------------------------------------------------------------------------
 
-# Every register found to differ between the frozen and the patched RTL's
-# netlists must be one that the mapping changes. The comparison stops at the
-# differences it finds, so a mapped register that it did not show to differ
-# is only noted; the proof of the routed netlist against the patched RTL
-# decides.
+# The comparison of the frozen and the patched RTL's netlists stops at the
+# differences it finds, and what it finds varies from run to run on the same
+# netlists: it compares the data pins of enable registers, so a register
+# whose enable and data the patched synthesis splits otherwise can be listed
+# with its next state unchanged (u_playback.pb_done in one run, none in
+# another). Neither kind of mismatch stops the mapping, and each is noted:
+# the proof of the routed netlist against the patched RTL decides, and fails
+# on any register whose change the mapping left out.
 set mapped {}
 for {set bit 0} {$bit < $stray_bits} {incr bit} {
     lappend mapped [format $::env(METAL_STRAY_REGISTER) $bit]
@@ -639,10 +642,15 @@ set cone [lsort [split [string trim [read $file]] \n]]
 close $file
 set missed [lmap name $cone {expr {$name in $mapped ? [continue] : $name}}]
 set extra  [lmap name $mapped {expr {$name in $cone ? [continue] : $name}}]
-if {[llength $missed] > 0} {
-    error "metal_map: the mapping misses [llength $missed] changed registers: [lrange $missed 0 3]"
+if {[llength $cone] == 0} {
+    error "metal_map: the comparison lists no changed register"
 }
-note "changed cone: [llength $cone] registers found to differ, all of them mapped"
+note "changed cone: [llength $cone] registers found to differ,\
+    [expr {[llength $cone] - [llength $missed]}] of them mapped"
+foreach name $missed {
+    note "changed cone: $name was shown to differ at its data pin and is not\
+        changed by the mapping; the proof of the routed netlist decides"
+}
 foreach name $extra {
     note "changed cone: $name is mapped but was not shown to differ"
 }
