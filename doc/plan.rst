@@ -1134,10 +1134,16 @@ following steps, each a scripted stage of ``make metal``.
    register by register, with registers and clock gates paired by name.
    The registers found to differ make the changed cone, expected to be
    ``CPL_STRAY`` [31:0] and bits 8 and 9 of the APB read data register.
-   The mapping fails if a register found to differ is not on its list. The
-   comparison stops at the differences it finds, so a listed register that
-   it did not show to differ is only noted, and the proof of the routed
-   netlist against the patched RTL decides.
+   The comparison stops at the differences it finds, and what it finds
+   varies between runs on the same netlists; it compares the data pins of
+   enable registers, so it can also list a register whose next state is
+   unchanged but whose enable and data the patched synthesis splits
+   otherwise (``u_playback.pb_done`` in the release run). The mapping
+   therefore notes a register found to differ that is not on its list, and
+   a listed register that was not shown to differ, and fails only where the
+   comparison lists none. The proof of the routed netlist against the
+   patched RTL decides, and fails on any register whose change the mapping
+   left out.
 4. **Mapping.** For each changed register the new next state is written as
    its old next state and one new term, as listed in the following table.
    The existing nets that the terms need are found by query from named

@@ -164,20 +164,19 @@ and the spare check (1,686 free logic spares, farthest register 40.0 um).
 
 The sign-off runs of this release are listed in the following table.
 
-===== ================ ======================================================== ===========================
-Run   Configuration    Scope                                                    Verdict
-===== ================ ======================================================== ===========================
-se7   ``rse_eco``      whole, with ``--record``, stopped once frozen failed      frozen 5 of 6: ``except``
-                                                                                entry ``spare_g*`` matched
-                                                                                no change
-se8   ``rse_eco``      whole, with ``--record``                                 ``SIGNOFF PASS rse_eco: 29
-                                                                                passed``
-sm1   ``rse_metal``    ``--only frozen,slack,structure``                        3 passed
-sm2   ``rse_metal``    whole, with ``--record``                                 ``SIGNOFF PASS rse_metal:
-                                                                                29 passed``
-sm3   ``rse_metal``    ``--release``, same build folder, commit b048d3e          ``SIGNOFF PASS rse_metal:
-                                                                                31 passed``
-===== ================ ======================================================== ===========================
+===== ============= ======================================================= ===================================
+Run   Configuration Scope                                                   Verdict
+===== ============= ======================================================= ===================================
+se7   ``rse_eco``   whole, with ``--record``, stopped once frozen failed    frozen 5 of 6: ``except`` entry
+                                                                            ``spare_g*`` matched no change
+se8   ``rse_eco``   whole, with ``--record``                                ``SIGNOFF PASS rse_eco: 29 passed``
+sm1   ``rse_metal`` ``--only frozen,slack,structure``                       3 passed
+sm2   ``rse_metal`` whole, with ``--record``                                ``SIGNOFF PASS rse_metal: 29 passed``
+sm3   ``rse_metal`` ``--release``, same build folder, commit b048d3e        ``SIGNOFF PASS rse_metal: 31 passed``
+s8    ``rse``       ``--release``, release run, commit 363ad23 (section 5)  ``SIGNOFF PASS rse: 29 passed``
+se9   ``rse_eco``   ``--release``, release run, commit 363ad23 (section 5)  ``SIGNOFF PASS rse_eco: 30 passed``
+sm4   ``rse_metal`` ``--release``, release run, commit 62d7ba1 (section 5)  ``SIGNOFF PASS rse_metal: 31 passed``
+===== ============= ======================================================= ===================================
 
 Run sm2 gave setup +14.9 ps and hold +7.5 ps, static drop 2.77% and 2.89%,
 port skew 19.4 ps, clock slew 27.8 ps, power 179.71 mW, 78,658 cells in the
@@ -209,14 +208,117 @@ Cells added or moved           27             1,827 (goal 3,301)
 
 The lines of ``runs/signoff.csv`` for ``rse_eco`` are now those of run se8.
 
-5 Not run or not judged
+5 Release run
+=============
+
+The release run is one ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+from a clean clone of commit 363ad23 into an empty build folder, beside the
+lock folder, so that every sign-off run also compared the lock. It started
+at 12:34 and ended after 2 h 37 min. The base and the change-order revision
+passed every step; the metal revision stopped at its mapping, and its steps
+were run again in the same build folder on commit 62d7ba1, which changes
+only the mapping script.
+
+The base, change-order and metal layouts that it built are those of runs
+b44, e29 and m1 byte for byte (final DEF compared with ``cmp``); the GDS
+files differ only in their time stamps.
+
+===== ============= ======== ============================== ===================================
+Run   Configuration Commit   Scope                          Verdict
+===== ============= ======== ============================== ===================================
+s8    ``rse``       363ad23  whole, ``--release``, 4,411 s  ``SIGNOFF PASS rse: 29 passed``
+se9   ``rse_eco``   363ad23  whole, ``--release``, 4,020 s  ``SIGNOFF PASS rse_eco: 30 passed``
+sm4   ``rse_metal`` 62d7ba1  whole, ``--release``, 4,264 s  ``SIGNOFF PASS rse_metal: 31 passed``
+===== ============= ======== ============================== ===================================
+
+Excerpts of the three reports (``report.json`` of each run, item texts cut
+at about 110 characters):
+
+::
+
+    SIGNOFF PASS rse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rse_metal: 31 passed; not applicable: antenna, rebuilt, levels
+    s8   slack setup/func/SS: 0.032464 ns (at least 0), g_queue[3].u_queue.head_unit[0]$_DFFE_PP_/QN to
+         g_queue[3].u_queue.head_unit[31]$_DF...
+    se9  slack setup/func/SS: 0.013075 ns (at least 0), cpl0_tdata[9] to u_playback.in_data[0][9]$_DFF_P_/D
+    sm4  slack setup/func/SS: 0.014947 ns (at least 0), cpl0_tdata[9] to u_playback.in_data[0][9]$_DFF_P_/D
+    s8   clocks port_skew/func/SS/core_clk: 0.019386 ns (at most 0.037035); 0 of 1953 port registers over
+    se9  clocks port_skew/func/SS/core_clk: 0.019432 ns (at most 0.037035); 0 of 1953 port registers over
+    sm4  clocks port_skew/func/SS/core_clk: 0.019433 ns (at most 0.037035); 0 of 1953 port registers over
+    s8   ir drop/VDD: 2.7662 % (at most 3), 17.4 mV at clkown2_t2_d (64.476, 187.11)
+    each lock files: 0 of 1 locked files are missing or changed
+    each record listed: 0 figures are not in runs/signoff.csv (--record writes them)
+    sm4  frozen base_layers: 0 changes
+    sm4  faults frozen_rtl_in_the_copy: caught by bench ... ID reads 0x52530110, want 0x525302nn
+
+Each ``--release`` run is a whole sign-off with the release bars added:
+the record check, which held every figure of ``runs/signoff.csv`` within
+2% (rows of runs s6, se8 and sm2), and no open item. The metal revision's
+planted fault runs in every whole run; the other two configurations plant
+none. The lock check passed in each run (1 locked limits file, unchanged).
+Runs s8 and se9 gave the figures of runs s6 and se8 to the digits shown:
+setup +32.5 ps and +13.1 ps at SS, hold +7.5 ps, port skew 19.4 ps at SS,
+static drop 2.89% (VSS), power 179.58 and 179.71 mW. Run sm4 gave those of
+run sm2: setup +14.9 ps, hold +7.5 ps, port skew 19.4 ps, drop 2.89%, power
+179.71 mW, 78,658 synthesized cells and no cell changed against run e29; its
+planted fault was caught (the bench read ID 0x52530110 where it wants 0x525302nn).
+
+The own steps of the release run passed, in the same call for the base and
+the change-order revision, and on commit 62d7ba1 for the metal revision:
+
+============================ ================================= ================================= =================================
+Step                         Base                              Change order with spares          Metal revision
+============================ ================================= ================================= =================================
+Clock insertion, SS/TT/FF    360.7, 285.3, 249.8 ps            360.7, 285.3, 249.9 ps            360.7, 285.3, 249.9 ps
+Idle power                   5.71%                             5.72%                             5.71%
+SLVT share                   11.80%                            11.63% (11.82% without spares)    11.63% (11.82% without spares)
+Utilization, final           69.75%                            69.96%                            69.96%
+Bumps                        192 VDD, 192 VSS                  192 VDD, 192 VSS                  192 VDD, 192 VSS
+Scan                         16 chains                         16 chains                         16 chains
+Reset                        RTL and routed netlist            routed netlist                    routed netlist
+Spares                       n/a                               72 groups, 40.0 um, 68            72 groups, 40.0 um, 68, 1,686 free
+Equivalence                  in sign-off                       to the frozen RTL                 to the patched RTL; change-order
+                                                                                                 netlist not equivalent, as it
+                                                                                                 must be
+Views                        15 of 15                          15 of 15                          15 of 15
+============================ ================================= ================================= =================================
+
+The metal revision's mapping stopped in the first call: the comparison that
+finds the changed cone listed 35 registers where run m1's had listed 32,
+on the same two synthesized netlists (``cmp`` equal). The three more were
+bits 8 and 9 of the APB read data register, which the mapping changes, and
+``u_playback.pb_done``, which it does not. The comparison stops at the
+differences it finds (80,308 points left undecided in run m1's, 9,559 in
+this one). It compares the data pin of an enable register, which may
+differ where the enable is off; that is the likely cause for ``pb_done``,
+whose RTL the patch leaves alone, and it was not examined further. Commit
+62d7ba1 lets the
+mapping note such a register instead of stopping, and leaves the decision to
+the proof of the routed netlist against the patched RTL, which proved it
+with registers left free (``make metal-equiv-check``, and the sign-off's
+equivalence check). The mapping, routing and final DEF were then the same as
+run m1's.
+
+The machine's used memory, sampled every 30 s, peaked at 28.2 GB during run
+s8, 34.3 GB during run se9 and 31.7 GB during run sm4 (47 GB in all,
+no swap). Two sign-offs side by side would not fit, so the runs went one
+after another.
+
+A whole ``make signoff`` over all three revisions from one clean clone, with
+no step run again, has therefore not been made: the base and change-order
+steps ran from a clean clone of commit 363ad23, and the metal steps on
+commit 62d7ba1 in the same build folder.
+
+6 Not run or not judged
 =======================
 
 The comparison that finds the changed cone lists the differences it finds
 and need not find all of them; the two read data bits rest on the
 equivalence proof. The layout tool's and the sign-off's extractions differ
 by about 32 ps on the long new wires, and the figures above are the
-sign-off's. The release bars ran on the metal revision alone (run sm3, which
-also passed the planted fault and the record check of 22 figures against
-run sm2); they have not been run on the base and the change-order revision
-of this release.
+sign-off's. The release bars have run on all three revisions (runs s8, se9
+and sm4, section 5; run sm3 before them on the metal revision alone). One
+``make signoff`` over all three from a single clean clone with no step run
+again has not been made (section 5). The comparison that finds the changed
+cone gives different lists on the same netlists from run to run.

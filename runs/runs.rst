@@ -129,7 +129,10 @@ the change-order revision of run e28 with 72 spare groups, and m1 the metal
 revision built from it, whose fix was set in five rounds. Sign-off run se8
 passed on e29; run se7 on an earlier configuration stopped at its frozen
 check, and run sm1 was a partial run of the metal revision's frozen, slack
-and structure checks.
+and structure checks. Sign-off runs sm2 and sm3 passed on m1. The release
+run of release 1.2 rebuilt b44, e29 and m1 byte for byte from a clean clone
+of commit 363ad23, and its release bars s8, se9 and sm4 passed, sm4 on
+commit 62d7ba1 after the mapping fix (runs/release12.rst, section 5).
 
 Run b44 is the release run of release 1.1 from a clean clone of commit
 542ade0 at 8 threads (runs/signoff_release11.rst). Its final DEF is that of
@@ -176,5 +179,5 @@ measurement scripts and the landing checks. The release run of release 1.1 (b44,
 and se5) has a record of its own, as has the own clock tree (runs b28 to
 b46, in the clock insertion record). The file runs/signoff.csv holds the
 main figures as the sign-off command wrote them with ``--record``: the rows
-of ``rse`` are those of run s6, and the rows of ``rse_eco`` those of run
-se5.
+of ``rse`` are those of run s6, the rows of ``rse_eco`` those of run se8,
+and the rows of ``rse_metal`` those of run sm2.
