@@ -222,6 +222,9 @@ only the mapping script.
 The base, change-order and metal layouts that it built are those of runs
 b44, e29 and m1 byte for byte (final DEF compared with ``cmp``); the GDS
 files differ only in their time stamps.
+Their pictures are therefore those already committed:
+``runs/images/routed_b44.png``, ``runs/images/routed_e29.png``,
+``runs/images/routed_m1.png`` and ``runs/images/metal_fix_m1.png``.
 
 ===== ============= ======== ============================== ===================================
 Run   Configuration Commit   Scope                          Verdict

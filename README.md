@@ -121,7 +121,7 @@ extracted parasitics, with 5% derates and the SRAM's typical-only view.
 
 | Target | Limit | Base | Change order with spares | Metal revision | Source |
 |---|---|---|---|---|---|
-| Setup at SS | 0 ps or more; both revisions of the second stepping with 52% budgets on egr and cpl | +32.5 ps | +13.1 ps (release 1.1: +15.5) | +14.9 ps; changed registers +18.5 ps (run sm2) | s8, se9, sm4 |
+| Setup at SS | 0 ps or more; both revisions of the second stepping with 52% budgets on egr and cpl | +32.5 ps | +13.1 ps (release 1.1: +15.5, run se5, commit 542ade0) | +14.9 ps; changed registers +18.5 ps (run sm2, build of commit 8cf66e3, scripts up to b048d3e) | s8, se9, sm4 |
 | Hold at SS and FF | 0 ps or more | +7.5 ps | +7.5 ps | +7.5 ps | s8, se9, sm4 |
 | Record and playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s (patched bench) | bench in s8, se9, sm4 |
 | Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | 5 cycles | bench in s8, se9, sm4 |
