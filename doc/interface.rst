@@ -111,7 +111,9 @@ With both egress ports ready, ingest takes one beat in every cycle without a
 break (345.6 Gb/s). ``ing_tlast`` marks the end of a packet of the front end.
 It is counted in ``ING_PACKETS`` and has no effect on the stripe layout.
 
-``ing_tready`` falls only when one of the following holds:
+``ing_tready`` falls only when one of the following holds for the next beat
+to be stored. Two beats are buffered behind ``ing_tready``, so that beat can
+be up to two beats before the next one at the port.
 
 * the first beat of a stripe is next and either its first data drive or its
   parity drive p(k) has no free slot (the parity slot is reserved when the
@@ -121,7 +123,8 @@ It is counted in ``ING_PACKETS`` and has no effect on the stripe layout.
 * recording is stopping or stopped.
 
 Each drive queue holds four units. A slot is freed when the last beat of its
-unit has been sent on egress.
+unit has been read from the stripe buffer for egress, which can be before that
+beat is transferred.
 
 3.3 Egress
 ----------
@@ -175,8 +178,9 @@ rdq_unit    ``PB_BASE`` + k
 rdq_tag     u mod 16
 =========== ===============================================
 
-At most 16 units are outstanding, and at most one request is presented every
-second cycle. A tag is outstanding from its request's
+At most 16 units are outstanding. A new request is presented at least two
+cycles after the previous one first appeared, so after a request that waited
+for ``rdq_ready`` the next can follow its transfer at once. A tag is outstanding from its request's
 transfer on ``rdq`` until the last beat of its unit has been read for the
 playback port. Tags are therefore reused in order. ``rdq_valid`` stays 1 with
 unchanged fields until ``rdq_ready`` is 1.
@@ -202,9 +206,11 @@ hold further beats. They are 0 while playback is idle.
 -------------------
 
 Units leave on ``pb`` in the order u = 0, 1, 2 and so on, 16 beats each, with
-``pb_tlast`` on the sixteenth. While the completions keep up and ``pb_tready``
-is 1, one beat leaves in every cycle (345.6 Gb/s), also when four tags
-interleave beat by beat on both completion ports.
+``pb_tlast`` on the sixteenth. While ``pb_tready`` is 1, each beat leaves in
+the cycle after the beat before it, or at the latest 11 cycles after its
+acceptance, also when four tags interleave beat by beat on both completion
+ports. Completions that arrive in every cycle therefore leave one beat in
+every cycle (345.6 Gb/s).
 
 A completion beat is head of line when its unit is the oldest one not yet
 fully sent on ``pb`` and every earlier beat of that unit has been sent. With
@@ -213,7 +219,8 @@ fully sent on ``pb`` and every earlier beat of that unit has been sent. With
 after edge E6, whatever beats of other tags are waiting in the block.
 
 When ``PB_COUNT`` units have been sent, ``STATUS.PB_DONE`` rises and
-``STATUS.PB_BUSY`` falls. ``PB_UNITS`` counts the units completely sent since
+``STATUS.PB_BUSY`` falls. ``PB_DONE`` stays 1 until the next playback start or
+``core_rst_n``. ``PB_UNITS`` counts the units completely sent since
 the start.
 
 4.4 Stopping
@@ -341,11 +348,10 @@ reads zero once a new snapshot has been transferred.
 
 ``apb_rst_n`` alone clears every APB register. ``REC_EN`` and ``PB_EN`` fall,
 so the core stops recording and playback as in sections 3.4 and 4.4. The core
-keeps its counters. A ``CTRL`` write that sets an enable in the last few
-``apb_clk`` cycles before ``apb_rst_n`` falls may be seen by the core for a
-cycle or two only. The engine then starts and stops again before any transfer,
-and the counters of that function (``REC_UNITS`` and ``ING_PACKETS``, or
-``PB_UNITS``) read 0.
+keeps its counters. The core sees an enable set shortly before ``apb_rst_n``
+falls for about as long as it was set before the pin fell, and stops as in
+sections 3.4 and 4.4. Where that is too short for a transfer, the counters of
+that function (``REC_UNITS`` and ``ING_PACKETS``, or ``PB_UNITS``) read 0.
 
 In scan mode (``scan_mode`` at 1) both synchronized resets are held inactive.
 
