@@ -342,9 +342,16 @@ first snapshot arrives, about 8 ``apb_clk`` cycles after the release, and the
 units and outstanding tags are lost, and every stream output drops valid. The
 partners of ``ing``, ``egr``, ``cpl``, ``pb`` and ``rdq`` must be reset with
 the same ``core_rst_n``, because a unit cut by a reset cannot be resumed. The
-APB registers keep their values. After the reset the engine stays stopped
-until software writes an enable from 0 to 1 again, and the status snapshot
-reads zero once a new snapshot has been transferred.
+APB registers keep their values, and the status snapshot reads zero once a
+new snapshot has been transferred.
+
+An enable written from 0 to 1 while ``core_rst_n`` is low, or after its
+release, starts its function once the synchronized reset has ended. An enable
+that was already 1 when the reset began does not, and neither does a start
+that was held behind a drain. The engine then stays stopped until software
+writes that enable from 0 to 1 again. A write that completes within one
+``core_clk`` cycle of the fall of ``core_rst_n`` can be taken as made before
+the reset or during it.
 
 ``apb_rst_n`` alone clears every APB register. ``REC_EN`` and ``PB_EN`` fall,
 so the core stops recording and playback as in sections 3.4 and 4.4. The core
@@ -406,7 +413,8 @@ Point              Base and change-order         Metal revision
 In the metal revision, ``CPL_STRAY`` is cleared by the same event that clears
 ``PB_UNITS``, the playback start of section 4.1: the ``core_clk`` edge at
 which the core first sees ``PB_EN`` at 1 after seeing it at 0, while no
-playback runs. When ``PB_EN`` is set again while a stopped playback drains,
+playback runs, or the first edge after a core reset during which ``PB_EN``
+was set (section 6.2). When ``PB_EN`` is set again while a stopped playback drains,
 the start is the edge after the drain ends. A start with ``PB_COUNT`` at 0
 clears both counters too. ``CPL_STRAY`` then counts the stray beats of one
 playback, and still wraps. Until the first start after ``core_rst_n`` it

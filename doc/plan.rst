@@ -423,7 +423,9 @@ The core is a rectangle of aspect 1.4:1, north-south longer, sized for 63%
 utilization of cells and macros. The first estimate gave about 235 um by
 330 um. The RTL was frozen once the routed layout had passed gate-level
 simulation, at the branch gate fix of commit 934d7ec, and later RTL changes
-need a reason from a report, a review or a failing test. The outline was
+need a reason from a report, a review or a failing test. The one change since
+then mends the enable detectors' behaviour across a core reset (interface
+section 6.2). The outline was
 fixed at the freeze from the frozen netlist, whose 14,407 um2 of cells and
 37,346 um2 of SRAMs give the core and die listed in the following table at
 63%, on the 0.054 um site and 0.27 um row grid.
@@ -641,7 +643,10 @@ core_reset    Core reset of 16 cycles with 16 tags outstanding and both       DR
               egress ports inside a unit, and once at a random point. An
               APB access in the first cycle after, registers kept, status
               zero, engine stopped until the enables are written again,
-              then stray beats counted in ``CPL_STRAY``.
+              then stray beats counted in ``CPL_STRAY``. Then ``REC_EN``
+              and ``PB_EN`` each written from 0 to 1 at every cycle from 6
+              before to 16 after the release of a 24-cycle core reset, and
+              a start of each held behind a drain when the reset comes.
 apb_reset     APB reset of 8 cycles reaching the pin at six positions around  DR-8
               a STATUS read, a CTRL write that stops and a CTRL write that
               starts, at random points of the core clock. An access in the
@@ -688,6 +693,17 @@ regs          Reset values, address bits [1:0] ignored, read-write
 The figures of the workload run are compared with the specification's limits
 in the testbench itself, so a run below one beat a cycle or over six cycles of
 head-of-line latency fails.
+
+In the ``core_reset`` run each enable write is placed against the release of
+``core_rst_n``, counted in core edges, and the bench checks where it landed.
+Every handshake output stays 0 until the write has completed and the third
+edge after the release has passed. The first ``ing_tready`` transfer must come
+within five edges of the later of the release and the write's access edge, and
+the first ``rdq`` request, unit 0 at ``PB_BASE``, within six. The recording,
+or the playback of four units, then runs to its end against the model. A
+start held behind a drain must leave every handshake output and ``STATUS`` at
+0 for 400 cycles after the release, with the enable still 1, and a later write
+of 0 and then 1 must start normally.
 
 9.2 Known misses
 ----------------

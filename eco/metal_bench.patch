@@ -4,7 +4,7 @@
 
 --- a/tb/rse_tb.sv
 +++ b/tb/rse_tb.sv
-@@ -481,10 +481,12 @@
+@@ -495,10 +495,12 @@
  
    task automatic read_id();
      logic [31:0] value;
@@ -19,19 +19,19 @@
      end
      drives = value[7:0];
      if (drives < 8 || drives > 16) begin
-@@ -1007,6 +1009,11 @@
-       set_ctrl('0);
+@@ -1022,6 +1024,11 @@
        reader.strays_taken = 0;
      end
-+
+ 
 +    // With no start after it, only the core reset clears the last count
 +    pulse_core_reset(16);
 +    apb.wait_limit = 4;
 +    core_reset_check("core reset after counted strays", record_base + 32'h100, play_base, 6);
-   endtask
- 
-   // --------------------------------------------------------------------------
-@@ -1599,6 +1606,8 @@
++
+     // Enables written around the release, and starts held at the reset
+     stream_defaults();
+     release_scan(REC_EN);
+@@ -1876,6 +1883,8 @@
      logic [31:0] status;
      int unsigned cycles;
      int unsigned stray_tags [6] = '{2, 5, 9, 11, 3, 7};
@@ -40,7 +40,7 @@
  
      start_test();
      play_base = 32'h000B_0000;
-@@ -1678,7 +1687,8 @@
+@@ -1955,7 +1964,8 @@
      $display("stop with a unit half sent: %0d stray beats taken, %0d waiting", reader.strays_taken,
               reader.strays_pending());
      expect_register("CPL_STRAY", CPL_STRAY_OFFSET, 32'(reader.strays_taken));
@@ -50,7 +50,7 @@
  
      // Stop while pb is held with unit 0 part sent
      reader.automatic_mode = 0;
-@@ -1697,9 +1707,29 @@
+@@ -1974,9 +1984,29 @@
      reader.automatic_mode = 1;
      playback_finish("stop with pb held", 1, 0);
  
@@ -80,7 +80,7 @@
      wait_pb(20 * UNIT_BEATS - 4, "playback after the stops");
      playback.ready_mode = READY_NEVER;
      settle();
-@@ -1710,8 +1740,110 @@
+@@ -1987,8 +2017,110 @@
      end
      playback.ready_mode = READY_ALWAYS;
      playback_finish("playback after the stops", 20, 1);
@@ -192,7 +192,7 @@
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1736,6 +1868,7 @@
+@@ -2013,6 +2145,7 @@
  
      // Reset values, and address bits [1:0] ignored
      expect_register("ID", ID_OFFSET, id_value(drives));

@@ -4,7 +4,7 @@
 
 --- a/rtl/rse_playback.sv
 +++ b/rtl/rse_playback.sv
-@@ -890,9 +890,13 @@
+@@ -895,9 +895,13 @@
      end
    end
  

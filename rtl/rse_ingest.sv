@@ -87,9 +87,14 @@ module rse_ingest #(
   // branch stops as soon as the enable falls while idle, so a detector on it
   // could miss the low level and never see the next rise. The request waits
   // while a previous recording drains and is dropped with the enable.
+  //
+  // Through a core reset the detector keeps the enable's level at the port
+  // reset's edge and clears when the enable falls. An enable left set across
+  // the reset then starts nothing, while one written from 0 to 1 during the
+  // reset starts recording once the reset has ended.
   always_ff @(posedge aon_clk) begin
     if (reset) begin
-      enable_seen   <= 1'b1;
+      enable_seen   <= enable_seen && rec_enable;
       start_request <= 1'b0;
     end else begin
       enable_seen   <= rec_enable;

@@ -73,11 +73,16 @@ module rse_playback #(
   logic        last_unit_sent;
   logic [31:0] units_left;
 
-  // The edge detector comes out of reset as if the enable had been seen, so
-  // an enable left high across a core reset does not restart playback.
+  // Through a core reset the edge detector takes the enable's level at the
+  // port reset's edge, a held start included, and clears when the enable
+  // falls. An enable left high across the reset then does not restart
+  // playback, while one written from 0 to 1 during the reset starts it once
+  // the reset has ended.
   always_ff @(posedge clk) begin
     if (reset) begin
-      enable_seen <= 1'b1;
+      enable_seen <= enable_seen & pb_enable;
+    end else if (port_reset) begin
+      enable_seen <= pb_enable;
     end else if (active) begin
       enable_seen <= enable_seen & pb_enable;
     end else begin

@@ -16,11 +16,12 @@ module rse_tb;
   logic            core_rst_n = 1'b0;
   logic            apb_rst_n  = 1'b0;
 
-  real             period_ns  = 0.7407;
+  real             period_ns    = 0.7407;
   int unsigned     high_ps;
   int unsigned     low_ps;
-  longint unsigned core_edges = 0;
-  longint unsigned apb_edges  = 0;
+  longint unsigned core_edges   = 0;
+  longint unsigned apb_edges    = 0;
+  longint unsigned core_edge_ps = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -47,6 +48,7 @@ module rse_tb;
 
   always @(posedge core_clk) begin
     core_edges++;
+    core_edge_ps = longint'($realtime / 1ps);
   end
 
   always @(posedge apb_clk) begin
@@ -271,6 +273,18 @@ module rse_tb;
     if (checks_on && apb_rst_n !== 1'b1 && apb_edges + 1 >= apb_reset_edge + 3 && apb_pready !== 1'b0) begin
       fail($sformatf("apb_pready is %b %0d edges into APB reset", apb_pready,
                      apb_edges + 1 - apb_reset_edge));
+    end
+  end
+
+  // Access edge of every CTRL write, as the count of core edges up to it
+  longint unsigned ctrl_writes      = 0;
+  longint unsigned ctrl_write_edges = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1
+        && apb_paddr[11:2] == CTRL_OFFSET[11:2]) begin
+      ctrl_writes++;
+      ctrl_write_edges = core_edges;
     end
   end
 
@@ -1007,6 +1021,269 @@ module rse_tb;
       set_ctrl('0);
       reader.strays_taken = 0;
     end
+
+    // Enables written around the release, and starts held at the reset
+    stream_defaults();
+    release_scan(REC_EN);
+    release_scan(PB_EN);
+    held_record_start(32'h000C_8000);
+    held_playback_start(32'h000D_8000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  //  Enable written around the release of a core reset
+  // --------------------------------------------------------------------------
+
+  function automatic string release_place(int position);
+    if (position == 0) begin
+      return "in the cycle of the release";
+    end else if (position == -1) begin
+      return "1 cycle before the release";
+    end else if (position == 1) begin
+      return "1 cycle after the release";
+    end else if (position < 0) begin
+      return $sformatf("%0d cycles before the release", -position);
+    end
+    return $sformatf("%0d cycles after the release", position);
+  endfunction
+
+  // A 0-to-1 write of one enable at each core cycle from 6 before to 16 after
+  // the release of a 24-cycle core reset, with CTRL at 0 before the write
+  task automatic release_scan(logic [31:0] enable);
+    for (int position = -6; position <= 16; position++) begin
+      start_across_release(enable, position);
+    end
+  endtask
+
+  // The position counts core edges from the last one before the release to
+  // the last one before the access edge of the CTRL write. The access edge
+  // is fixed four APB edges ahead, and the reset is placed back from it.
+  task automatic start_across_release(logic [31:0] enable, int position);
+    string           label;
+    string           handshake;
+    logic [31:0]     base;
+    longint          period;
+    longint          access_ps;
+    longint          write_edge;
+    longint          release_edge;
+    longint          first_edge;
+    longint          bound_edge;
+    longint unsigned writes;
+    longint unsigned target;
+    int unsigned     latency;
+    int unsigned     cycles;
+    bit              started;
+    read_request_t   want;
+
+    // The start acts within four edges of the later of the release and the
+    // write. ing_tready takes a beat at the next edge, and rdq, whose request
+    // register loads one edge after the start, presents one edge later.
+    if (enable == REC_EN) begin
+      label     = {"REC_EN written ", release_place(position)};
+      handshake = "ing_tready";
+      latency   = 5;
+      base      = 32'h000C_0000 + 32'h100 * (position + 6);
+      apb_write(REC_BASE_OFFSET, base);
+    end else begin
+      label     = {"PB_EN written ", release_place(position)};
+      handshake = "rdq_valid";
+      latency   = 6;
+      base      = 32'h000D_0000 + 32'h10 * (position + 6);
+      board.preload(random, base, 4);
+      apb_write(PB_BASE_OFFSET, base);
+      apb_write(PB_COUNT_OFFSET, 4);
+    end
+
+    // An access edge that falls on a core edge is skipped
+    period = high_ps + low_ps;
+    do begin
+      @(posedge apb_clk);
+      access_ps = longint'($realtime / 1ps) + 40_000;
+    end while ((access_ps - longint'(core_edge_ps)) % period == 0);
+    write_edge   = longint'(core_edges) + (access_ps - longint'(core_edge_ps)) / period;
+    release_edge = write_edge - position;
+    writes       = ctrl_writes;
+    started      = 0;
+    first_edge   = 0;
+
+    fork
+      begin
+        repeat (2) @(posedge apb_clk);
+        set_ctrl(enable);
+      end
+
+      begin
+        while (longint'(core_edges) < release_edge - 25) begin
+          @(negedge core_clk);
+        end
+        pulse_core_reset(24);
+        if (enable == REC_EN) begin
+          board.begin_recording(base);
+          target = ingest.offer(3 * UNIT_BEATS + 5);
+        end else begin
+          board.begin_playback(base, 4);
+        end
+      end
+
+      // Every handshake stays 0 until the write is done and the third edge
+      // after the release has passed
+      begin
+        wait (ctrl_writes != writes && longint'(core_edges) >= release_edge + 3);
+        core_quiet = 0;
+        cycles     = 0;
+        while (!started && cycles < 200) begin
+          @(negedge core_clk);
+          cycles++;
+          started = (enable == REC_EN) ? (ing_tready === 1'b1) : (rdq_valid === 1'b1);
+        end
+        first_edge = longint'(core_edges) + 1;
+        if (started && enable == PB_EN) begin
+          want = board.playback.request(0);
+          if (rdq_drive != want.drive || rdq_unit != want.index || rdq_tag != want.tag) begin
+            fail($sformatf("%s: first request is drive %0d unit 0x%08h tag %0d, want drive %0d unit 0x%08h tag %0d",
+                           label, rdq_drive, rdq_unit, rdq_tag, want.drive, want.index, want.tag));
+          end
+        end
+      end
+    join
+
+    write_edge = longint'(ctrl_write_edges);
+    if (write_edge - release_edge != position) begin
+      fail($sformatf("%s: the write landed %0d cycles from the release", label, write_edge - release_edge));
+    end
+    bound_edge = ((write_edge > release_edge) ? write_edge : release_edge) + latency;
+
+    if (!started) begin
+      fail($sformatf("%s: %s still 0 at edge R+%0d, due by R+%0d", label, handshake,
+                     first_edge - release_edge, bound_edge - release_edge));
+      set_ctrl('0);
+      ingest.budget = 0;
+      return;
+    end
+    $display("%s: first %s transfer at edge R+%0d, bound R+%0d", label, handshake,
+             first_edge - release_edge, bound_edge - release_edge);
+    if (first_edge > bound_edge) begin
+      fail($sformatf("%s: first %s transfer at edge R+%0d, later than R+%0d", label, handshake,
+                     first_edge - release_edge, bound_edge - release_edge));
+    end
+
+    // The function then runs to its end as usual
+    if (enable == REC_EN) begin
+      wait_taken(target, label);
+      record_stop();
+      record_finish(label);
+    end else begin
+      playback_finish(label, 4, 1);
+      set_ctrl('0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  //  Start held behind a drain when a core reset comes
+  // --------------------------------------------------------------------------
+
+  // The enable stays 1 in CTRL across the reset. For 400 cycles after the
+  // release no handshake may rise and STATUS reads 0, and a later write of
+  // 0 and then 1 starts normally.
+  task automatic held_stop_window(string label, logic [31:0] enable, longint unsigned release_edge);
+    settle();
+    expect_register({label, ": STATUS after the reset"}, STATUS_OFFSET, 32'h0);
+    expect_register({label, ": CTRL after the reset"}, CTRL_OFFSET, enable);
+    while (core_edges < release_edge + 400) begin
+      @(negedge core_clk);
+    end
+    expect_register({label, ": STATUS 400 cycles after the reset"}, STATUS_OFFSET, 32'h0);
+  endtask
+
+  task automatic held_record_start(logic [31:0] base);
+    string           label;
+    logic [31:0]     status;
+    longint unsigned target;
+    longint unsigned taken;
+    longint unsigned release_edge;
+
+    label = "record start held at the core reset";
+
+    // A recording that cannot leave egress, stopped and enabled again
+    egress0.ready_mode = READY_NEVER;
+    egress1.ready_mode = READY_NEVER;
+    target = ingest.offer(2 * UNIT_BEATS + 5);
+    record_start(base);
+    wait_taken(target, label);
+    record_stop();
+    wait_core(20);
+    taken = ingest.taken;
+    void'(ingest.offer(UNIT_BEATS));
+    set_ctrl(REC_EN);
+    wait_core(40);
+    settle();
+    apb_read(STATUS_OFFSET, status);
+    if ((status & (REC_BUSY | PB_BUSY)) !== REC_BUSY || ingest.taken != taken) begin
+      fail($sformatf("%s: STATUS 0x%08h and %0d beats taken, where the start should wait for the drain",
+                     label, status, ingest.taken - taken));
+    end
+
+    // Reset with the start still held and beats offered after it
+    pulse_core_reset(24);
+    release_edge       = core_edges;
+    egress0.ready_mode = READY_ALWAYS;
+    egress1.ready_mode = READY_ALWAYS;
+    taken              = ingest.taken;
+    held_stop_window(label, REC_EN, release_edge);
+    if (ingest.taken != taken) begin
+      fail($sformatf("%s: ingest took %0d beats with REC_EN left at 1", label, ingest.taken - taken));
+    end
+
+    // Written 0 and then 1
+    set_ctrl('0);
+    core_quiet = 0;
+    target = ingest.offer(2 * UNIT_BEATS * (drives - 1) + 9);
+    record_start(base + 32'h100);
+    wait_taken(target, {label, ", restarted"});
+    record_stop();
+    record_finish({label, ", restarted"});
+  endtask
+
+  task automatic held_playback_start(logic [31:0] base);
+    string           label;
+    logic [31:0]     status;
+    longint unsigned taken;
+    longint unsigned release_edge;
+
+    label = "playback start held at the core reset";
+
+    // Eight tags that never complete, stopped and enabled again
+    reader.automatic_mode = 0;
+    playback_preloaded(base, 8);
+    wait_outstanding(8, label);
+    set_ctrl(ctrl_value & ~PB_EN);
+    wait_core(20);
+    rdq_quiet = 1;
+    set_ctrl(ctrl_value | PB_EN);
+    wait_core(40);
+    settle();
+    apb_read(STATUS_OFFSET, status);
+    if ((status & (REC_BUSY | PB_BUSY)) !== PB_BUSY) begin
+      fail($sformatf("%s: STATUS 0x%08h, where the start should wait for the drain", label, status));
+    end
+
+    // Reset with the start still held
+    pulse_core_reset(24);
+    release_edge          = core_edges;
+    reader.automatic_mode = 1;
+    taken                 = reader.taken;
+    held_stop_window(label, PB_EN, release_edge);
+    if (reader.taken != taken) begin
+      fail($sformatf("%s: %0d requests taken with PB_EN left at 1", label, reader.taken - taken));
+    end
+
+    // Written 0 and then 1
+    set_ctrl('0);
+    rdq_quiet  = 0;
+    core_quiet = 0;
+    playback_preloaded(base + 32'h10, 4);
+    playback_finish({label, ", restarted"}, 4, 1);
+    set_ctrl('0);
   endtask
 
   // --------------------------------------------------------------------------
