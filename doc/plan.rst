@@ -277,7 +277,7 @@ Trunk, gate to tap                          up to four BUFx24 stages, each a lin
                                             of at most 110 um
 Tap                                         BUFx24, up to 16 clusters within 40 um 40 ps     42.0 ps
 Cluster                                     BUFx24, up to 16 leaf gates and leaf   40 ps     48.3 ps
-                                            buffers within 30 um
+                                            buffers within 26 um (30 um in b43)
 Leaf gate or leaf buffer, and its net       ICGx4 for up to 9 registers, BUFx12f   35 ps     33.3 ps
                                             for up to 16, within 15 um
 Total                                                                              350 ps    360.7 ps
@@ -318,8 +318,10 @@ levels, built from the registers up:
   driven in groups of up to 16 within 15 um by a BUFx12f each, so that every
   register stands one cell behind the clusters, gated or not.
 - Clusters and taps. Leaf gates and leaf buffers in groups of up to 16 within
-  30 um are driven by a BUFx24 each, and clusters in groups of up to 16
-  within 40 um by a tap (BUFx24).
+  26 um are driven by a BUFx24 each, and clusters in groups of up to 16
+  within 40 um by a tap (BUFx24). The cluster span keeps the far inputs of a
+  group under the inner slew aim below even where an SRAM's clearance puts
+  the cluster's buffer at a corner of its group.
 - Trunk. The trunk's stages are the drivers and repeaters from the branch
   gate to a tap. The clusters are cut top down by place, at the middle of each part's
   box into four, or into two across a box more than twice as long as wide,
