@@ -13,14 +13,17 @@ set changed {}
 set used    {}
 set log     {}
 
-# Spares that an earlier round could not route to, one a line with its reason
+# Spares and register data pins that an earlier round could not route to,
+# one pattern a line with its reason
 set avoid {}
 if {[info exists ::env(METAL_AVOID)] && $::env(METAL_AVOID) ne ""} {
     set file [open $::env(METAL_AVOID)]
     foreach line [split [read $file] \n] {
-        if {[regexp {^\s*(spare_g\S+)} $line -> name]} {
-            lappend avoid $name
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(spare_g\S+|u_\S+)\s+\S} $line -> name]} {
+            error "metal_map: unread line in $::env(METAL_AVOID): $line"
         }
+        lappend avoid $name
     }
     close $file
 }
@@ -57,6 +60,28 @@ proc data_gate {register} {
         error "metal_map: $register has no driven data input"
     }
     return [$driver getInst]
+}
+
+# Inputs that enter the cell's function only as a plain AND term, so that
+# forcing one to 0 forces the output to 0, or to 1 for a NAND
+proc and_term {inst iterm} {
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^N?AND[0-9]} $master]} {
+        return 1
+    }
+    foreach {pattern terms} {
+        {^OA21x}  {B}
+        {^OA211x} {B C}
+        {^OA31x}  {B1}
+        {^OA221x} {C}
+        {^OA331x} {C1}
+    } {
+        if {[regexp $pattern $master]} {
+            return [expr {$pin in $terms}]
+        }
+    }
+    return 0
 }
 
 proc is_repeater {inst} {
@@ -273,21 +298,28 @@ proc output_of {inst} {
 }
 
 # A spare repeater from the net at source to a new net; returns the new net.
-proc repeat {source_net kind place name purpose} {
-    set spare [take_spare $kind $place $purpose]
+# A run takes the first of the kinds that is free within reach, since an
+# INVx1 on a long wire cost over 100 ps.
+proc repeat {source_net kinds place name purpose} {
+    foreach kind $kinds {
+        if {[spare_near $kind $place]} {
+            set kinds [list $kind]
+            break
+        }
+    }
+    set spare [take_spare $kinds $place $purpose]
     move_pin [$spare findITerm A] $source_net
     set net [new_net $name]
     connect_output $spare $net
     return $net
 }
 
-# The signal of source_net, repeated by spare inverters on the way to the
-# load place, with no run longer than METAL_WIRE_LIMIT um where the spares
-# allow. An inverter stage is about half a buffer's delay. A logic gate gets
-# its first inverter beside it, since one gate may feed several runs. With
-# parity 0 or 1 the number of inverters is made even or odd, by one more hop
-# where the shortest count has the other parity, and the hops are spread
-# evenly. Returns the net nearest the load and the inversions modulo 2.
+# The signal of source_net, repeated by spare buffers and inverters on the
+# way to the load place, with no run longer than METAL_WIRE_LIMIT um where
+# the spares allow, and the hops spread evenly. A logic gate gets its first
+# repeater beside it, since one gate may feed several runs. With parity 0 or
+# 1 the run ends with an even or odd number of inversions. Returns the net
+# nearest the load and the inversions modulo 2.
 proc hops_between {from to} {
     set d [distance $from $to]
     if {$d <= $::longest} {
@@ -296,30 +328,66 @@ proc hops_between {from to} {
     expr {int(ceil(($d - $::longest) / double($::longest)))}
 }
 
-proc carry {source_net source_place load_place prefix purpose {parity -1}} {
-    set count [hops_between $source_place $load_place]
+# Every net of a chain, with its place and its inversions from the source.
+# A later region's run branches off the one nearest to its loads, so that
+# the regions share the spares of a common trunk.
+set chain_taps {}
+
+proc carry {chain source_net source_place load_place prefix purpose {parity -1}} {
+    set start [list $source_net $source_place 0]
+    if {[dict exists $::chain_taps $chain]} {
+        foreach tap [dict get $::chain_taps $chain] {
+            if {[distance [lindex $tap 1] $load_place] < [distance [lindex $start 1] $load_place]} {
+                set start $tap
+            }
+        }
+    } else {
+        dict set ::chain_taps $chain [list $start]
+    }
+    lassign $start net from inversions
+
+    set count [hops_between $from $load_place]
     set first 0
-    if {$count > 0 && ![regexp {^(INV|BUF)} [[[[driver_of $source_net] getInst] getMaster] getName]]} {
+    if {$count > 0 && ![regexp {^(INV|BUF)} [[[[driver_of $net] getInst] getMaster] getName]]} {
         set first 1
         incr count
     }
-    if {$parity >= 0 && $count % 2 != $parity} {
-        incr count
-    }
-    set net  $source_net
-    set from $source_place
     if {$first} {
-        set net  [repeat $net {INVx3 INVx1} $from ${prefix}_hop0 "$purpose, hop 0"]
-        set from [place_of [[driver_of $net] getInst]]
+        set net  [repeat $net {BUFx4f BUFx2 INVx3 INVx1} $from ${prefix}_hop0 "$purpose, hop 0"]
+        set driver [[driver_of $net] getInst]
+        set from [place_of $driver]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            incr inversions
+        }
+        dict lappend ::chain_taps $chain [list $net $from [expr {$inversions % 2}]]
     }
+
+    # A hop takes a BUFx4f where one is free, else a BUFx2 or an inverter.
+    # Buffers do not invert, so an inverter beside the loads sets the sense
+    # where the run ends in the other one.
     for {set step $first} {$step < $count} {incr step} {
         set share [expr {1.0 / ($count - $step + 1)}]
         set x [expr {round([lindex $from 0] + $share * ([lindex $load_place 0] - [lindex $from 0]))}]
         set y [expr {round([lindex $from 1] + $share * ([lindex $load_place 1] - [lindex $from 1]))}]
-        set net  [repeat $net {INVx3 INVx1} [list $x $y] ${prefix}_hop$step "$purpose, hop $step"]
-        set from [place_of [[driver_of $net] getInst]]
+        set net  [repeat $net {BUFx4f BUFx2 INVx3 INVx1} [list $x $y] ${prefix}_hop$step "$purpose, hop $step"]
+        set driver [[driver_of $net] getInst]
+        set from [place_of $driver]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            incr inversions
+        }
+        dict lappend ::chain_taps $chain [list $net $from [expr {$inversions % 2}]]
     }
-    return [list $net [expr {$count % 2}]]
+    if {$parity >= 0 && $inversions % 2 != $parity} {
+        set net [repeat $net {INVx3 INVx1} $load_place ${prefix}_hop$count "$purpose, hop $count"]
+        incr inversions
+    }
+
+    # The run's last net feeds the region's joins, so no other run branches
+    # off it.
+    dict set ::chain_taps $chain [lmap tap [dict get $::chain_taps $chain] {
+        expr {[lindex $tap 0] eq $net ? [continue] : $tap}
+    }]
+    return [list $net [expr {$inversions % 2}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -389,8 +457,8 @@ proc hop_count {prefix} {
 }
 
 proc start_at {place prefix} {
-    lassign [carry $::true_net $::true_place $place ${prefix}_true "$prefix, true terms" $::env(METAL_CHAIN_PARITY)] true_end true_parity
-    lassign [carry $::false_net $::false_place $place ${prefix}_false "$prefix, inverted terms" $::env(METAL_CHAIN_PARITY)] false_end false_parity
+    lassign [carry true $::true_net $::true_place $place ${prefix}_true "$prefix, true terms" $::env(METAL_CHAIN_PARITY)] true_end true_parity
+    lassign [carry false $::false_net $::false_place $place ${prefix}_false "$prefix, inverted terms" $::env(METAL_CHAIN_PARITY)] false_end false_parity
     note "$prefix: true terms [hop_count ${prefix}_true] hops, inverted terms [hop_count ${prefix}_false] hops"
     return [list $true_end $false_end $false_parity]
 }
@@ -450,11 +518,34 @@ for {set bit 0} {$bit < $stray_bits} {incr bit} {
     }
     if {[llength $pins] > 0 && $movable} {
         lappend loads {*}$pins
-    } else {
-        set why [expr {[llength $pins] == 0 ? "no reset pin at its data gate" : ($movable ? "" : "its reset pin cannot move")}]
-        note "CPL_STRAY\[$bit\]: AND2 at the data input, $why"
-        lappend loads [list [[find_inst $register] findITerm D] $bit and2]
+        continue
     }
+    set why [expr {[llength $pins] == 0 ? "no reset pin at its data gate" : ($movable ? "" : "its reset pin cannot move")}]
+    set data [[find_inst $register] findITerm D]
+    if {[on_low_layers [$data getNet]] && ![avoided $register]} {
+        note "CPL_STRAY\[$bit\]: AND2 at the data input, $why"
+        lappend loads [list $data $bit and2]
+        continue
+    }
+
+    # A data net that reaches M5 keeps its wiring, and so does an avoided
+    # data pin. The AND2 goes in front of a plain AND term of the data gate
+    # instead.
+    set term ""
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || ![and_term $gate $iterm]} continue
+        if {[regexp {^NAND} [[$gate getMaster] getName]]} continue
+        if {[on_low_layers [$iterm getNet]]} {
+            set term $iterm
+            break
+        }
+    }
+    if {$term eq ""} {
+        error "metal_map: CPL_STRAY\[$bit\] has its data net on [wire_layers [$data getNet]] and no AND term of [$gate getName] on M1 to M4"
+    }
+    set where [expr {[avoided $register] ? "its data pin is avoided" : "its data net reaches M5"}]
+    note "CPL_STRAY\[$bit\]: AND2 at [[$term getMTerm] getName] of [$gate getName], $where"
+    lappend loads [list $term $bit and2]
 }
 
 # Each region of loads takes the two chains of start_at. A chunk of at most
@@ -463,7 +554,7 @@ for {set bit 0} {$bit < $stray_bits} {incr bit} {
 # that inverted start. The data AND2s go first, so that they get the
 # nearest spares.
 proc serve {items} {
-    set region_index 0
+    set regions {}
     while {[llength $items] > 0} {
         set centre [place_of [[lindex $items 0 0] getInst]]
         set region {}
@@ -476,7 +567,14 @@ proc serve {items} {
             }
         }
         set items $rest
+        lappend regions [list [distance $centre $::true_place] $centre $region]
+    }
 
+    # The farthest region is served first, so that its runs take the
+    # strongest spares on the way, and nearer regions branch off them.
+    set region_index 0
+    foreach entry [lsort -integer -decreasing -index 0 $regions] {
+        lassign $entry far centre region
         set prefix metal_nstart_r$region_index
         note "$prefix: [llength $region] loads near ([um [lindex $centre 0]], [um [lindex $centre 1]])"
         lassign [start_at $centre $prefix] true_end false_end inverted_ends
@@ -556,69 +654,91 @@ serve $loads
 #  ID version
 # ----------------------------------------------------------------------------
 
-# The offset-0 decode is the one net that the read data gates of the ID
-# bits set to 1 have in common as a whole term.
+# The gate that sets a read data bit, as an inverted AND: a NAND at the
+# data input, or an AND-type cell behind an inverter there
+proc id_gate {register} {
+    set gate [data_gate $register]
+    set master [[$gate getMaster] getName]
+    if {[regexp {^NAND[0-9]} $master]} {
+        return $gate
+    }
+    if {[regexp {^INV} $master]} {
+        set inner [driver_of [[lindex [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]]
+        if {$inner ne "" && [regexp {^(AND|OA)[0-9]} [[[$inner getInst] getMaster] getName]]} {
+            return [$inner getInst]
+        }
+    }
+    error "metal_map: the data gate of $register is $master, not an inverted AND"
+}
+
+# The ID read term is the one net that every ID bit set to 1 takes as an
+# AND term of its inverted AND. It is 0 while the ID is read into the
+# register, which then takes a 1.
 set id_gates {}
 foreach bit $::env(METAL_ID_ONE_BITS) {
-    lappend id_gates [data_gate [format $::env(METAL_READ_REGISTER) $bit]]
+    lappend id_gates [id_gate [format $::env(METAL_READ_REGISTER) $bit]]
 }
 set common {}
 foreach iterm [[lindex $id_gates 0] getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [and_term [lindex $id_gates 0] $iterm]} {
         dict set common [[$iterm getNet] getName] 1
     }
 }
 foreach gate [lrange $id_gates 1 end] {
     set nets {}
     foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $common [[$iterm getNet] getName]]} {
+        if {[$iterm isInputSignal] && [and_term $gate $iterm] && [dict exists $common [[$iterm getNet] getName]]} {
             dict set nets [[$iterm getNet] getName] 1
         }
     }
     set common $nets
 }
-# The ID term is the decode alone, so both pins of its AND term take the
-# decode net; a register bit's term takes the register and another decode.
-foreach gate $id_gates {
-    dict for {name flag} $common {
-        set pins [lmap iterm [$gate getITerms] {expr {[[$iterm getNet] getName] eq $name ? $iterm : [continue]}}]
-        if {[llength $pins] < 2} {
-            dict unset common $name
-        }
+if {[dict size $common] != 1} {
+    error "metal_map: the ID bits' gates share [dict size $common] AND terms, not one read term"
+}
+set id_term [$block findNet [lindex [dict keys $common] 0]]
+note "ID read term: [$id_term getName], wiring on [wire_layers $id_term]"
+
+# Bit 8 loses the term: its pin joins another input of the same gate.
+set old_bit [format $::env(METAL_READ_REGISTER) $::env(METAL_ID_OLD_BIT)]
+set gate [id_gate $old_bit]
+set term_pin ""
+set other ""
+foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[$iterm getNet] eq $id_term} {
+        set term_pin $iterm
+    } elseif {$other eq "" && [and_term $gate $iterm]} {
+        set other [$iterm getNet]
     }
 }
-if {[dict size $common] != 1} {
-    error "metal_map: the ID bits' gates share [dict size $common] nets, not one decode"
+if {$term_pin eq "" || $other eq ""} {
+    error "metal_map: the ID read term is no AND term beside another at [$gate getName], the gate of $old_bit"
 }
-set decode [$block findNet [lindex [dict keys $common] 0]]
-note "offset-0 decode: [$decode getName], wiring on [wire_layers $decode]"
+move_pin $term_pin $other
+note "ID bit $::env(METAL_ID_OLD_BIT): [$gate getName]/[[$term_pin getMTerm] getName] from [$id_term getName] to [$other getName]"
 
-# Bit 8 loses its ID term: the decode's first pin on its gate goes to a tie.
-set old_bit [format $::env(METAL_READ_REGISTER) $::env(METAL_ID_OLD_BIT)]
-set gate [data_gate $old_bit]
-set master [[$gate getMaster] getName]
-if {![string match AO* $master]} {
-    error "metal_map: the gate of $old_bit is $master, where the decode is no AND term"
-}
-set decode_pins [lmap iterm [$gate getITerms] {expr {[$iterm getNet] eq $decode ? $iterm : [continue]}}]
-if {[llength $decode_pins] == 0} {
-    error "metal_map: the decode does not enter the gate of $old_bit"
-}
-set tie_net [nearest_tie [place_of $gate] "ID bit $::env(METAL_ID_OLD_BIT), tie"]
-move_pin [lindex $decode_pins 0] $tie_net
-note "ID bit $::env(METAL_ID_OLD_BIT): [$gate getName]/[[[lindex $decode_pins 0] getMTerm] getName] from [$decode getName] to the tie [$tie_net getName]"
-
-# Bit 9 gains it: an OR2 of its old data and the decode.
+# Bit 9 gains it: an AND2 of the term and a low-layer AND term of its gate.
 set new_bit [format $::env(METAL_READ_REGISTER) $::env(METAL_ID_NEW_BIT)]
-set register_pin [[find_inst $new_bit] findITerm D]
-set old [$register_pin getNet]
-set gate [take_spare OR2x2 [place_of [find_inst $new_bit]] "ID bit $::env(METAL_ID_NEW_BIT)"]
-move_pin [$gate findITerm A] $old
-move_pin [$gate findITerm B] $decode
-set data [new_net metal_id$::env(METAL_ID_NEW_BIT)_data]
-connect_output $gate $data
-move_pin $register_pin $data
-note "ID bit $::env(METAL_ID_NEW_BIT): [$gate getName] ORs [$old getName] with [$decode getName]"
+set gate [id_gate $new_bit]
+set term_pin ""
+foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [and_term $gate $iterm] && [on_low_layers [$iterm getNet]]} {
+        set term_pin $iterm
+        break
+    }
+}
+if {$term_pin eq ""} {
+    error "metal_map: no AND term of [$gate getName], the gate of $new_bit, lies on M1 to M4"
+}
+set old [$term_pin getNet]
+set spare [take_spare AND2x2 [place_of $gate] "ID bit $::env(METAL_ID_NEW_BIT)"]
+move_pin [$spare findITerm A] $old
+move_pin [$spare findITerm B] $id_term
+set data [new_net metal_id$::env(METAL_ID_NEW_BIT)_term]
+connect_output $spare $data
+move_pin $term_pin $data
+note "ID bit $::env(METAL_ID_NEW_BIT): [$spare getName] ANDs [$old getName] with [$id_term getName] at [$gate getName]/[[$term_pin getMTerm] getName]"
 
 # ----------------------------------------------------------------------------
 #  Changed cone
