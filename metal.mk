@@ -30,7 +30,7 @@ METAL_ID_NEW_BIT     := 9
 # AND2 that joins the reset and the inverted start; and in um the handicap of
 # each weaker kind of spare against the one before it
 METAL_SPARE_REACH  := 80
-METAL_WIRE_LIMIT   := 60
+METAL_WIRE_LIMIT   := 80
 METAL_FANOUT       := 3
 METAL_CLEAR_FANOUT := 8
 METAL_KIND_PENALTY := 30

@@ -1171,8 +1171,8 @@ following steps, each a scripted stage of ``make metal``.
    Register                      New next state
    ============================= =============================================
    ``CPL_STRAY`` [n]             old next state AND NOT playback start
-   APB read data bit 8           old next state without the ID term
-   APB read data bit 9           old next state OR the offset-0 decode
+   APB read data bit 8           old next state without the ID read term
+   APB read data bit 9           old next state OR the ID read term
    ============================= =============================================
 
    The start is built anew from the four registers it comes from: the AND
@@ -1181,29 +1181,39 @@ following steps, each a scripted stage of ``make metal``.
    ``active`` (an ``AND2``). The clear net that synthesis built for
    ``PB_UNITS`` is not used, because it takes don't-cares under that
    register's clock gate, and its last nets run late and on M5. Both pairs
-   are carried to each region of loads by chains of spare inverters and
-   joined there, by a ``NAND2`` for each chunk of loads. Where the
+   are carried to each region of loads by chains of spare repeaters and
+   joined there, by a ``NAND2`` for each chunk of loads. The farthest region
+   is served first, and a later region's chain branches off the nearest
+   hop of an earlier one, so that the regions share a trunk. Where the
    register's data gate is an AND-type cell that takes the synchronous
    reset as a term, that pin moves to a clear of the reset and the start
    (an ``AOI21`` with the reset inverted, or an ``AND2`` of the reset and
    the inverted start), which adds no gate to the data path. The reset is
    found as the one root that reaches the data gates of at least half of
    the counter's bits. A bit whose reset lies deeper, or whose reset net
-   reaches M5, takes an ``AND2`` at its data input instead. The ID term of
-   bit 8 enters the read multiplexer as an AND term of the offset-0 decode
-   (both pins of one term on the decode net), so that pin moves to the
-   nearest group's tie. Bit 9 takes an ``OR2`` of its old data net and the
-   decode net.
+   reaches M5, takes an ``AND2`` at its data input instead, and a bit whose
+   data net reaches M5 takes it in front of a plain AND term of its data
+   gate. A bit whose data gate is an ``AOI21`` or ``AOI211`` with a
+   single-input OR term on M1 to M4 takes an ``AO22`` of the two chain ends
+   and that term's net there, so that the start forces the term to 1 and
+   the count's own path through the gate keeps its length. The ID bits set to 1 take one active-low read term, 0 while the ID
+   is read into the register, as an AND term of the inverted AND that sets
+   each of them (a ``NAND2``, or an AND-type cell behind an inverter). Bit
+   8's pin on that term joins another input of its gate, and bit 9 takes an
+   ``AND2`` of the term and a low-layer AND term of its gate.
 
    Each spare is the nearest free one of the needed function within 80 um,
    and an ``AO22`` stands in for an ``AND2`` where none is left. A weaker
    kind (``INVx1`` for ``INVx3``) counts 30 um farther, so that a strong
-   cell far off does not win over a weak one beside the load. Inverters
-   stand at most 60 um apart along each chain where the spares allow, the
+   cell far off does not win over a weak one beside the load. Repeaters
+   stand at most 80 um apart along each chain where the spares allow, the
    hops spread evenly between its ends, and a chain from a logic gate
-   starts with an inverter beside the gate. A spare group that the router
-   could not reach in an earlier round is left out by name, with the
-   reason, in ``eco/metal_avoid.txt``.
+   starts with a repeater beside the gate. A hop takes a ``BUFx4f`` where
+   one is free within reach, else a ``BUFx2``, an ``INVx3`` or an
+   ``INVx1``, and an inverter beside the loads sets the chain's sense where
+   needed. A spare or a register data pin that the router could not reach
+   in an earlier round is left out by name, with the reason, in
+   ``eco/metal_avoid.txt``.
 5. **Reconnection.** The spares' inputs are taken off their tie nets and put
    on the term nets, their outputs drive the registers' data inputs, and
    the old data nets feed the spares. No cell is added, removed, moved or

@@ -501,6 +501,7 @@ note "reset: $reset_root reaches the data gates of [dict get $seen $reset_root] 
 # AND term, and that pin moves to AND2(reset net, inverted start). Any other
 # bit, or one whose reset net reaches M5, takes an AND2 of its data and the
 # inverted start.
+set inverted_ends_wanted $::env(METAL_CHAIN_PARITY)
 set loads {}
 for {set bit 0} {$bit < $stray_bits} {incr bit} {
     set register [format $::env(METAL_STRAY_REGISTER) $bit]
@@ -522,6 +523,24 @@ for {set bit 0} {$bit < $stray_bits} {incr bit} {
     }
     set why [expr {[llength $pins] == 0 ? "no reset pin at its data gate" : ($movable ? "" : "its reset pin cannot move")}]
     set data [[find_inst $register] findITerm D]
+
+    # An AOI data gate is cleared by a single-input OR term forced to 1, so
+    # the start joins that term and the count's own path keeps its length.
+    set or_term ""
+    if {$inverted_ends_wanted == 0 && [regexp {^AOI(21|211)x} [[$gate getMaster] getName] -> kind]} {
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni [expr {$kind eq "21" ? {B} : {B C}}]} continue
+            if {[on_low_layers [$iterm getNet]]} {
+                set or_term $iterm
+                break
+            }
+        }
+    }
+    if {$or_term ne ""} {
+        note "CPL_STRAY\[$bit\]: AO22 of the start at [[$or_term getMTerm] getName] of [$gate getName], $why"
+        lappend loads [list $or_term $bit or]
+        continue
+    }
     if {[on_low_layers [$data getNet]] && ![avoided $register]} {
         note "CPL_STRAY\[$bit\]: AND2 at the data input, $why"
         lappend loads [list $data $bit and2]
@@ -581,6 +600,21 @@ proc serve {items} {
         set join [expr {$inverted_ends ? {OR2x2} : {NAND2x1}}]
 
         set chunk_index 0
+        foreach item $region {
+            lassign $item iterm bit how
+            if {$how ne "or"} continue
+            set old  [$iterm getNet]
+            set gate [take_spare {AO22x1} [place_of [$iterm getInst]] "CPL_STRAY\[$bit\] clear"]
+            move_pin [$gate findITerm A1] $true_end
+            move_pin [$gate findITerm A2] $false_end
+            move_pin [$gate findITerm B1] $old
+            move_pin [$gate findITerm B2] $old
+            set net [new_net metal_stray${bit}_term]
+            connect_output $gate $net
+            move_pin $iterm $net
+            note "CPL_STRAY\[$bit\]: [$gate getName] ORs the start into [$old getName] at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+
         foreach how {and2 pin} {
             set wanted [lmap item $region {expr {[lindex $item 2] eq $how ? $item : [continue]}}]
             while {[llength $wanted] > 0} {
