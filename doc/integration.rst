@@ -17,6 +17,14 @@ stepping, where the playback bus leaves the west edge for the south edge and
 the egress and completion ports get a longer external delay. The clock tree,
 the SRAM placement and every other pin are the same in both.
 
+The positions, chains and figures of this document are those of releases
+1.1 and 1.2 (runs b44, e28, e29 and m1). The layouts that the project now
+builds from the RTL mended in interface section 6.2 (runs b47, e30 and m2)
+keep the outline, each pin's edge, the port budgets and the power grid, but
+their pins stand at other positions along the edges and four of their 16
+scan chains differ in length by one flop. This document will take their
+figures when that round is released.
+
 Release 1.1 was built by one ``make signoff`` from a clean clone of commit
 542ade0 (runs b44 and e28), with the project's own clock tree (plan section
 6.2) in place of the tree builder's. The sign-off command passed both: run
@@ -321,7 +329,10 @@ apb_rst_n    apb_clk    8 apb_clk cycles       an access begun in reset complete
                                                4 apb_clk cycles after release
 ============ ========== ====================== ===================================
 
-A shorter pulse has no defined effect. The path from each reset pin is
+A shorter pulse has no defined effect. Software may write an enable while
+``core_rst_n`` is low; the function starts once the synchronized reset has
+ended (interface section 6.2, layouts of runs b47, e30 and m2). The path
+from each reset pin is
 bounded to one ``core_clk`` period (740.7 ps) without clock latency, and
 hold is not checked on it. The partners of ``ing``, ``egr``, ``cpl``, ``pb``
 and ``rdq`` must be reset by the same ``core_rst_n``, because a unit cut by a
