@@ -106,6 +106,7 @@ b43   8e12e89   b41, pads after the wide rule          +27.3    0      +10.1    
 b44   542ade0   release 1.1 (sign-off s6), b43 rebuilt +27.3    0      +10.1    0         0     360.7     19,952 (69.75%)
 b45   \-        b43 at place density 0.61              +23.0    0      +10.1    0         \-    373.9     \-
 b46   \-        b43 at place density 0.59              +17.1    0      +10.0    0         \-    367.5     \-
+b47   aabee33   mended RTL (c8a0851), clusters 26 um   +24.9    0      +10.1    0         0     362.0     20,120 (69.95%)
 ===== ========= ====================================== ======== ====== ======== ========= ===== ========= ===============
 
 Runs b28 to b43 were trials of the own clock tree of release 1.1, each
@@ -123,6 +124,15 @@ gave, and are recorded in runs/static_drop.rst, runs/port_skew.rst and
 runs/clock_insertion.rst. Their area was not recorded. The tree-stage trials
 of a fixed clock trunk (t1 to t3) stopped before routing and are in
 runs/clock_insertion.rst as well.
+
+Run b47 is the base laid out from the mended RTL of commit c8a0851, with
+the clock tree's clusters held to 26 um (commit aabee33). Runs e30 and m2
+are the change-order and metal revisions built on it by ``make eco`` and
+``make metal``, m2 with the mapping of commit aa56526. Sign-off runs s9,
+se10 and sm5 (all with ``--record``) were made on them by one ``make
+signoff`` on the files of commit aa56526 (runs/reset_enable.rst): s9 and
+se10 passed, and sm5 failed on two DRC markers of the metal fix's M1
+wiring, its other 29 checks passed.
 
 Runs e29 and m1 are the layouts of release 1.2 (runs/release12.rst): e29 is
 the change-order revision of run e28 with 72 spare groups, and m1 the metal
@@ -179,5 +189,6 @@ measurement scripts and the landing checks. The release run of release 1.1 (b44,
 and se5) has a record of its own, as has the own clock tree (runs b28 to
 b46, in the clock insertion record). The file runs/signoff.csv holds the
 main figures as the sign-off command wrote them with ``--record``: the rows
-of ``rse`` are those of run s6, the rows of ``rse_eco`` those of run se8,
-and the rows of ``rse_metal`` those of run sm2.
+of ``rse`` are those of run s9, the rows of ``rse_eco`` those of run se10,
+and the rows of ``rse_metal`` those of run sm5. The round of the core reset
+enable fix (b47, e30, m2, s9, se10 and sm5) has a record of its own.

@@ -1,0 +1,234 @@
+.. ============================================================================
+..  reset_enable.rst                Layout round of the core reset enable fix
+.. ============================================================================
+
+====================================================
+Dianthus-RSE enable across a core reset, run record
+====================================================
+
+1 Change
+========
+
+An enable written from 0 to 1 while ``core_rst_n`` was low, or up to about
+1.5 ``core_clk`` cycles after its release, never started its function: the
+rise detectors of recording and playback were held at 1 by the domain reset,
+which still held when the unreset ``CTRL`` synchronizer delivered the new
+enable. Commit c8a0851 mends both detectors (interface section 6.2) and adds
+the bench's checks, which fail on the old RTL in the ``core_reset`` run at
+16 of the 46 write positions (``REC_EN written 6 cycles before the release:
+ing_tready still 0 at edge R+203, due by R+5``) and pass on the new one, at
+16 and at 8 drives. Coverage stays at 934 of 934 lines and 376 of 376
+branches, and the mutants at 27 of 30 and 18 of 20, with the five known
+survivors.
+
+The RTL change reaches all three revisions, which share ``rtl/``. Every
+revision was therefore laid out again by ``make``: the base from the new
+netlist (run b47), the change-order revision from it (run e30) and the metal
+revision from that (section 4). All runs used 8 threads.
+
+2 Base, run b47
+===============
+
+The mended RTL synthesizes to 78,219 cells (78,258 in release 1.2), 32,428
+of them registers. The placement moved throughout, and the first build
+stopped at the clock tree stage: one cluster of 16 leaf gates and leaf
+buffers spanned 21 by 26 um across the corner of SRAM
+``g_queue[0].u_queue.u_buffer.u_ram``, whose clearance put the cluster's
+buffer 9 um from the middle of its group, and its far inputs reached
+84.0 ps at SS on placement estimates against the inner aim of 80 ps.
+
+::
+
+  clock_tree: slew at register clock pins at most 53.6 ps (aim 60), at tree
+  cell inputs 84.0 ps at clkown2_leaf_360 (aim 80)
+
+Commit aabee33 holds clusters to 26 um instead of 30 (plan section 6.2).
+The tree then read 77.3 ps at worst, and run b47 routed as set out in the
+following table beside release 1.1's run b44, the layout tool's own figures
+on its extraction.
+
+============================== ================ ================
+Figure                         b44 (release 1.1) b47
+============================== ================ ================
+Setup at SS, hold at FF        +27.3, +10.1 ps  +24.9, +10.1 ps
+Router and antenna violations  0 and 0          0 and 0
+============================== ================ ================
+
+3 Change-order revision, run e30
+================================
+
+``make eco`` built run e30 on run b47 with no change of its scripts: the
+playback pins on the south edge, the port budgets of the second stepping
+and the spare groups. It added 1,789 cells (spares, their ties and the
+change order's own), resized 20 and moved 3, against 1,827, 48 and 0 in
+run e29. Its routed repair ended at +24.7 ps setup at SS and +10.1 ps hold
+at FF on the layout tool's extraction, with no router or antenna violation.
+
+4 Metal revision
+================
+
+The mapping of release 1.2 did not fit the new netlist, and the rounds
+that decided the method are listed in the following table. Setup is the
+layout tool's on its extraction of the routed fix at SS, over the whole
+design where given, and over the registers whose data nets changed where
+marked (ends).
+
+===== ============================================================ ================ ==========================
+Round Mapping                                                      Setup (ps)       Result
+===== ============================================================ ================ ==========================
+1     release 1.2's mapping                                        n/a              bit 4's data net on M5
+2     AND2 of bit 4 in front of an AND term of its data gate       n/a              no ID decode net found
+3     ID change on the common active-low read term                 n/a              1 router short, bit 22
+4     bit 22's data pin avoided                                    -309.0           INVx1 chains run south
+5     chains share a trunk, a region branching off the nearest     -249.9           INVx1 on a 31 fF run
+      hop
+6     hops take a BUFx4f, then an inverter                         -143.5 (ends)    tapped a join's input
+7     no branch off a run's last net                               -46.2 (ends)     inverter for the sense
+8     farthest region first, buffers first at every hop,           -43.5            bit 16, and the north-east
+      spare ``spare_g25_nand2_0`` avoided                                           cluster at -17 to -29
+9     hops of up to 80 um                                          -25.8            bit 16's AND2 on its
+                                                                                    count path
+10    an AO22 of the start at an OR term of an AOI data gate       +8.2             kept, commit aa56526
+===== ============================================================ ================ ==========================
+
+The start's four registers (``u_regs.u_ctrl_sync.q[1]``,
+``u_regs.u_apb_live_sync.q``, ``u_playback.enable_seen`` and
+``u_playback.active``) stand at about (25, 233) um in run b47, some 100 um
+south of their place in release 1.2, where they stood in the north-west by
+the counter. The counter's cluster in the north-east, bits 16 to 31 at
+x = 127 to 160 um, lies 206 to 240 um from them, and the north band holds
+few spare groups (four above y = 320 um). The chains therefore had to share
+their spares: in round 4 each region's chain was built from the start on
+its own, took the INVx1s left over and ran south around used groups. From
+round 5 a region branches off the nearest hop of an earlier chain, from
+round 8 the farthest region goes first, and a hop takes a BUFx4f where one
+is free. In round 8 the north-east clears still came one stage late, since
+each branch took a BUFx2 beside the BUFx4f it left from; hops of up to
+80 um (round 9), which a BUFx4f drives in about 55 ps on M2 to M4, removed
+that stage. Bit 16 was then alone at -25.8 ps: its data gate is an AOI211
+whose reset term reaches M5, so its AND2 stood at the data input, 26 um
+off, on the count's own path. Round 10 forces one of the gate's
+single-input OR terms to 1 at the start with an AO22 of the chain ends,
+which leaves the count's path as it was.
+
+Some rounds between 7 and 8 were not kept: the AND2s of the data inputs
+taken before the chains (-40.4 ps over the ends, -171.6 ps over the whole
+design at a clear of the north-east cluster), the chain ends inverted so
+that ``OR2`` gates join them (a router violation), and one join for each
+region with a buffer for each chunk (-77.1 ps over the ends).
+
+Run m2 is the metal revision of round 10 on run e30, built by ``make
+metal``. It used 48 spares, listed by kind in the following table (from the
+mapping report), and routed 94 changed nets on M1 to M4 with no router or
+antenna violation.
+
+============================================ ======= ==========================
+Use                                          Spares  Kind
+============================================ ======= ==========================
+Start, true and inverted terms               2       NOR2x1, AND2x2
+Chains                                       11      BUFx4f (10), BUFx2 (1)
+Joins of the chain ends                      9       NAND2x1
+Clears of the moved reset pins               3       AOI21x1 with an INVx1 for
+                                                     the reset's sense, AND2x2
+AND2s at data inputs and AND terms           21      AND2x2
+OR term of bit 16's AOI211                   1       AO22x1
+ID bit 9, AND2 at its gate's AND term        1       AND2x2
+============================================ ======= ==========================
+
+The longest new nets, all on M1 to M4 and V1 to V3, are listed in the
+following table (from the check stage's wire report). A chain net that
+other regions branch off spans more than one hop.
+
+============================== ========= ===== ==========================
+Net                            Length    Pins  Layers
+============================== ========= ===== ==========================
+``metal_nstart_r0_true_hop1``  177.8 um  4     M1 to M4, V1 to V3
+``metal_nstart_r0_false_hop0`` 132.6 um  3     M1 to M4, V1 to V3
+``metal_nstart_r0_true_hop2``  131.0 um  6     M1 to M4, V1 to V3
+``metal_nstart_r2_true_hop0``  112.3 um  6     M1 to M4, V1 to V3
+============================== ========= ===== ==========================
+
+The layout tool's extraction gives the routed fix +8.2 ps setup at SS
+(``CPL_STRAY`` [15]) and +10.1 ps hold at FF over the whole design. The
+routed netlist is equivalent to the patched RTL (``make
+metal-equiv-check``), and the change-order netlist is not (``make
+metal-change-check``, which must find a difference). The build of run m2 in
+the sign-off's build folder gave the same final DEF as the trial build
+(``cmp``).
+
+5 Sign-off runs
+===============
+
+One ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on the files of commit
+aa56526, in the build folder of runs b47 and e30, ran the three sign-offs
+one after the other with the lock check, every own measurement and the
+views (4 h 29 min). 25 of its 26 steps passed, and the metal sign-off
+failed (below). It built
+the metal revision on its way, since the mapping of commit aa56526 came in
+while the base was being signed off; that build's final DEF is the trial
+build's. The sign-off runs are listed in the following table.
+
+===== ============= =========== ======================================================
+Run   Configuration Time        Verdict
+===== ============= =========== ======================================================
+s9    ``rse``       4,415 s     ``SIGNOFF PASS rse: 28 passed``
+se10  ``rse_eco``   4,790 s     ``SIGNOFF PASS rse_eco: 29 passed``
+sm5   ``rse_metal`` 5,896 s      ``SIGNOFF FAIL rse_metal``: 29 passed, drc failed
+===== ============= =========== ======================================================
+
+The main figures are set beside release 1.2's in the following table.
+
+============================== =============== =============== ===============
+Figure                         Base s8 / s9    Change order    Metal
+                                               se9 / se10      sm4 / sm5
+============================== =============== =============== ===============
+Setup at SS                    +32.5 / +19.0   +13.1 / +12.0   +14.9 / +14.9
+Hold at FF                     +7.5 / +7.1     +7.5 / +6.8     +7.5 / +6.8
+Port skew at SS                19.4 / 31.1     19.4 / 31.2     19.4 / 31.2
+Static drop, VDD and VSS       2.77, 2.89 /    2.77, 2.89 /    2.77, 2.89 /
+                               2.71, 2.69 %    2.71, 2.69 %    2.71, 2.69 %
+Power at the workload          179.58 /        179.71 /        179.71 /
+                               180.52 mW       180.64 mW       180.65 mW
+Clock insertion at SS          360.7 / 362.0   360.7 / 362.0   360.7 / 362.0
+============================== =============== =============== ===============
+
+Run sm5 failed in its DRC check on one rule, with every other check passed
+(frozen 17 of 17, equivalence, the planted fault caught):
+
+::
+
+  fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along
+  the direction perpendicular to the M1 length' at (52.78, 199.93) in rse,
+  (48.35, 75.74) in rse; stock blocks have none
+
+The only changed nets with M1 wiring within 0.6 um of the two markers are
+the tie nets of spare groups 14 and 11, which the mapping rerouted when it
+took spare inputs off them. The metal stage routes its changed nets with M1
+as a routing layer (``METAL_LAYERS`` = M1-M4), while the base flow routes
+signals from M2 and touches M1 only for pin access, so the next round routes
+the changed nets on M2 to M4; only the masks of M1 to M4 may change, so that
+stays within the revision's bound. Release 1.2's run m1 routed the same way
+and passed, but the deck runs on 175 of the die's 875 windows, so it may
+not have met such a spot. The miss stands in ``signoff/pending``.
+
+The port skew, the spread of the port registers' clock arrivals, rose with
+the new placement and stays under its limit of 37.0 ps. The lines of ``runs/signoff.csv`` are those of runs s9, se10 and
+sm5. The own measurements of every revision passed in the same call: bump
+points, SLVT share, utilization, clock insertion, idle power, scan shift of
+16 chains, the four-state reset checks, the change-order comparison (1,793
+cells added or moved, 1.59%), equivalence, the spare check (71 groups,
+farthest register 39.9 um, at least 72 free spares within 80 um) and the
+metal revision's own steps. The machine's used memory, sampled every 30 s,
+peaked at 36.0 GB of 47 GB.
+
+6 Not run or not judged
+=======================
+
+The metal revision was not routed again on M2 to M4 and not signed off
+again after run sm5. The release bars (``signoff run --release``) were not
+run on this round,
+and no release run from a clean clone was made; the round is not released.
+The integration notes still give release 1.2's pins and chains. DRC in the
+sign-off samples its windows, and the stock markers (144,891 on run s9) are
+not judged. The SRAM views are typical only. The cause of the wider port
+skew was not examined.

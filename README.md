@@ -8,77 +8,132 @@ out of order. It is one flat level, top module `rse`, in ASAP7 at 1.35 GHz,
 with 24 single-port 64x256 SRAMs. Three databases are delivered: the base
 for the first stepping; a change-order revision for the second, which moves
 the playback pins to the south edge, gives the egress and completion ports
-52% of the period in external delay and carries 72 groups of spare cells;
+52% of the period in external delay and carries 71 groups of spare cells;
 and a metal revision of the second stepping, which carries one functional
 change (interface section 8) in the wiring of M1 to M4 alone.
 
-![Routed layout of run b44](runs/images/routed_b44.png)
+![Routed layout of run b47](runs/images/routed_b47.png)
 
-The layout shown is the base (run b44, unchanged since release 1.1). Its
-clock tree's trunk and taps are drawn over the floorplan in
-`runs/images/clock_tree_b44.png`, the change-order revision with its spares
-(run e29) in `runs/images/routed_e29.png`, and the metal revision (run m1)
-in `runs/images/routed_m1.png`, with its new wiring picked out in
-`runs/images/metal_fix_m1.png`.
+The layout shown is the base as `make` builds it now (run b47). Its clock
+tree is drawn over the floorplan in `runs/images/clock_tree_b47.png`, the
+change-order revision with its spares (run e30) in
+`runs/images/routed_e30.png`, and the metal revision (run m2) in
+`runs/images/routed_m2.png`, with its new wiring picked out in
+`runs/images/metal_fix_m2.png`.
 
 ## Status
 
-Release 1.2 is marked (section Release 1.2). The release run, one `make
-signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean clone of commit
-363ad23, rebuilt the three layouts byte for byte (runs b44, e29 and m1) and
-gave `SIGNOFF PASS rse: 29 passed` (run s8) and `SIGNOFF PASS rse_eco: 30
-passed` (run se9), with the release bars and the lock check. The metal
-revision's mapping stopped in that call on a longer list from the
-changed-cone comparison; commit 62d7ba1 mended the mapping script, and the
-metal steps, run again in the same build folder, all passed with `SIGNOFF
-PASS rse_metal: 31 passed` (run sm4) and the views of all three revisions.
-One `make signoff` over all three from a single clean clone with no step
-run again is therefore still to be made (`runs/release12.rst`, section 5).
-`signoff/pending` is empty.
+The RTL changed once since release 1.2: commit c8a0851 starts a recording
+or playback whose enable is written while `core_rst_n` is low or just after
+its release (interface section 6.2). All three revisions were laid out
+again from it by `make` (runs b47, e30 and m2, `runs/reset_enable.rst`), and
+one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on the files of commit
+aa56526 ran their sign-offs with the lock check, the own measurements and
+the views. The base and the change-order revision pass: `SIGNOFF PASS rse:
+28 passed` (run s9) and `SIGNOFF PASS rse_eco: 29 passed` (run se10). The
+metal revision does not: run sm5 ends `SIGNOFF FAIL rse_metal (not signed
+off): 29 passed; failed: drc`, on two markers of rule V0.M1.AUX.3 where the
+fix's new wiring on M1 meets a cell's V0. Every other check of sm5 passes,
+and the miss stands in `signoff/pending`.
 
-Release 1.1 is marked (section Release 1.1) and signed off. One `make
-signoff` from a clean clone of commit 542ade0 built both revisions and their
-views, and ended with all 18 of its steps passed. The sign-off command
-passed both revisions with the lock check: `SIGNOFF PASS rse: 28 passed` on
-the base (run s6) and `SIGNOFF PASS rse_eco: 29 passed` on the change-order
-revision (run se5). The clock tree is now the project's own, designed by
-stage against the floorplan (plan section 6.2), and every sink of `core_clk`
-is reached within 380 ps at SS, TT and FF in both revisions (360.7 ps at
-SS). `signoff/pending` is empty.
+No script or patch of the change order or the metal revision became
+unneeded with the new layouts. The metal mapping (`eco/metal_map.tcl`) was
+extended for the new netlist and placement (plan section 11.2, step 4), and
+its form of release 1.2 runs at commit 62d7ba1.
 
-The release bars pass on both revisions: `signoff run --release` gave
-`SIGNOFF PASS rse: 29 passed` (run s7) and `SIGNOFF PASS rse_eco: 30
-passed` (run se6), the record check against `runs/signoff.csv` included.
-They ran on a clean clone of commit 63b638f with the release run's build
-folder; the commits after 542ade0 change no input of a build stage
-(`runs/signoff_release11.rst`, section 5).
-
-Release 1.0 (commit adfb744, runs b27, e27, s4 and se4) had the tree
-builder's tree and missed the clock insertion (394.4 ps at SS); it is kept
-below for reference.
-
-The RTL is frozen at commit 934d7ec. The core outline (242.244 by 339.12 um,
-die 246.564 by 343.44 um) is fixed. Runs are listed in `runs/runs.rst`, and
-the release runs in `runs/release12.rst` (1.2, section 5),
-`runs/signoff_release11.rst` (1.1) and `runs/signoff_release.rst` (1.0).
+Releases 1.2 (commits 363ad23 and 62d7ba1) and 1.1 (commit 542ade0) stand
+at their commits, with the layouts and figures given in their sections
+below; main no longer builds those layouts. Runs are listed in
+`runs/runs.rst`, this round in `runs/reset_enable.rst`, and the release
+runs in `runs/release12.rst` (1.2, section 5), `runs/signoff_release11.rst`
+(1.1) and `runs/signoff_release.rst` (1.0). The core outline (242.244 by
+339.12 um, die 246.564 by 343.44 um) is fixed. The round of this change
+has not been released: its release bars (`signoff run --release`, which compares
+the figures with the record written by these runs) have not been run, and
+the integration notes still give release 1.2's pin positions and scan
+chains, which the new placement moved.
 
 | Item | State |
 |---|---|
-| Specification, interface, review record, protocol models | closed; clock structure reviewed (review record, section 2) |
-| RTL, all units at full size | closed, frozen |
-| Testbench, 12 runs, coverage and mutants | closed; five surviving mutants listed with their effect in plan 9.2 |
-| Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, own clock tree, no router violation |
-| Base sign-off | closed: run s6 gives SIGNOFF PASS, 28 checks, lock included (`runs/signoff_release11.rst`) |
-| Static drop, port skew | closed: 2.77% and 2.89% at SS, port skew 19.4 ps at SS (run s6) |
-| Clock insertion | closed in both revisions: 360.7 ps at SS against 380 ps (`runs/clock_insertion.rst`, section 7) |
-| Own measurements | all pass in `make signoff` (`runs/own_checks.rst`) |
-| Change-order revision | closed: built by `make eco`, compared, proved equivalent, measured, and run se5 gives SIGNOFF PASS, 29 checks, frozen tree, outline, pins and logic kept |
-| Hand-off views and integration notes | closed: built by `make views` for both revisions in the release run; `doc/integration.rst` |
-| Release 1.1 | marked; release bars pass on both revisions (runs s7 and se6, section Release 1.1) |
-| Release 1.2, spares in the change-order revision | closed: run e29, sign-off se8 PASS, spare check passes; release bars se9 PASS |
-| Release 1.2, metal revision | closed: run m1, sign-off sm2 PASS, release bars sm3 and sm4 PASS |
-| Release 1.2, marking | marked: release bars s8, se9, sm4 PASS and views of all three from the release run (base and change order on commit 363ad23, metal on 62d7ba1) |
-| Release 1.2, one `make signoff` over all three from one clean clone | open: the release run's metal steps ran again after the mapping fix (`runs/release12.rst`, section 5) |
+| Specification, interface, review record, protocol models | closed; interface sections 3.2, 4.1, 4.3 and 6.2 corrected (commit e1c2683), section 6.2 and 8 state the start across a core reset |
+| RTL, all units at full size | closed; changed once after the freeze, in commit c8a0851 |
+| Testbench, 12 runs, coverage and mutants | closed; the `core_reset` run writes each enable at 23 positions around the release and holds a start behind a drain; five surviving mutants listed in plan 9.2 |
+| Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, own clock tree with clusters of 26 um, no router violation (run b47) |
+| Base sign-off | closed: run s9 gives `SIGNOFF PASS rse: 28 passed` on run b47, lock included |
+| Change-order revision | closed: run e30 built by `make eco` on b47 (71 spare groups), compared, proved equivalent, measured; run se10 gives `SIGNOFF PASS rse_eco: 29 passed` |
+| Metal revision | open: run m2 built by `make metal` on e30, proved equivalent to the patched RTL and measured; run sm5 fails DRC (rule V0.M1.AUX.3, 2 markers on the fix's M1 wiring), listed in `signoff/pending`; its 29 other checks pass |
+| Own measurements | all pass for the three revisions in the same `make signoff` (25 of its 26 steps; the 26th is the metal sign-off) |
+| Hand-off views | built for the three revisions in the same call, 15 of 15 each |
+| Release of this round | open: release bars and a release run from a clean clone not run |
+| Integration notes | open: pins, scan chains and figures are release 1.2's (runs b44, e29, m1) |
+| Release 1.2, one `make signoff` over all three revisions from one clean clone | superseded by this round; release 1.2 stays marked at its commits |
+
+## Enable across a core reset
+
+The targets are set against the figures of this round in the following
+table. Sign-off figures are from runs s9, se10 and sm5 on commit aa56526,
+and own measurements (make targets named) are from the same `make signoff`.
+Timing is the sign-off command's, on extracted parasitics, with 5% derates
+and the SRAM's typical-only view.
+
+| Target | Limit | Base | Change order with spares | Metal revision | Source |
+|---|---|---|---|---|---|
+| Setup at SS | 0 ps or more; the second stepping with 52% budgets on egr and cpl | +19.0 ps | +12.0 ps | +14.9 ps | s9, se10, sm5 |
+| Hold at SS and FF | 0 ps or more | +7.1 ps | +6.8 ps | +6.8 ps | s9, se10, sm5 |
+| Record and playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s (patched bench) | bench in s9, se10, sm5 |
+| Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | 5 cycles | bench in s9, se10, sm5 |
+| Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% of the patched RTL | s9, se10, sm5 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | s9, se10, sm5 |
+| Gate-level simulation | bench passes on the netlist | 24 of 24 | 24 of 24 | 24 of 24 | s9, se10, sm5 |
+| Equivalence | proved | routed netlist to the RTL | to the RTL (also `make eco-equiv-check`) | to the resynthesized and the patched RTL (also `make metal-equiv-check`); the change-order netlist is not (`make metal-change-check`) | s9, se10, sm5 |
+| Size | about 80,000 cells, 24 SRAMs | 78,195 synthesized cells, 24 SRAMs | same netlist; 1,775 spares and ties counted apart | 79,374 in the patched RTL's synthesis | s9, se10, sm5 |
+| Cells added or moved | 3,301 (3% of release 1.1's base) | n/a | 1,793 (1.59% of the base's 113,027) | none against e30 | `make eco-compare`, se10 and sm5 goals |
+| Masks changed | M1 to M4 and V1 to V3 in the metal revision | n/a | all layers (second stepping) | M1 to M4, V1 to V3; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept | sm5 frozen |
+| Spare reach | a group within 40 um of every register, 48 free spares within 80 um | n/a | 39.9 um, 72 (71 groups, 1,704 free) | 39.9 um, 65 (1,656 free) | `make eco-measure`, `make metal-measure` |
+| Clock insertion | 380 ps | 362.0, 289.2, 252.8 ps at SS, TT, FF | 362.0, 289.2, 252.8 ps | 362.0, 289.2, 252.8 ps | `make check-clock`, `make eco-clock`, `make metal-clock` |
+| Port skew | 37.0 ps | 31.1 ps at SS | 31.2 ps at SS | 31.2 ps at SS | s9, se10, sm5 |
+| Static drop | 3% per rail | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | s9, se10, sm5 |
+| Power at the workload | none | 180.52 mW | 180.64 mW | 180.65 mW | s9, se10, sm5 |
+| Idle power | 15% of full load | 5.44% | 5.45% | 5.45% (patched bench) | `make check-idle-power`, `make eco-measure`, `make metal-measure` |
+| SLVT share | 35% | 10.58% | 10.43% (10.59% without spares) | 10.43% | same |
+| Utilization, final | none | 69.95% | 70.17% | 70.17% | same |
+| Bumps of the drop | on the M9 straps | 192 VDD, 192 VSS | 192 VDD, 192 VSS | 192 VDD, 192 VSS | same |
+| Scan | 16 chains, flushed in simulation | 16 of 16 | 16 of 16 | 16 of 16 | `make check-scan`, `make eco-scan`, `make metal-scan` |
+| Reset | no control output unknown after reset | RTL and routed netlist pass | routed netlist passes | routed netlist passes | reset checks |
+| DRC and LVS of the GDS | clean | pass | pass | fails: 2 markers of V0.M1.AUX.3 (run sm5); LVS passes | s9, se10, sm5 |
+| Patched copy, fault planted | bench fails on the frozen RTL in the copy | n/a | n/a | fails, as it must | sm5 faults |
+| Views (GDS, LEF, Liberty SS, TT, FF each mode, netlist, SPEF, SDC) | built and checked | 15 of 15 | 15 of 15 | 15 of 15 | `make views` |
+
+What stays open or weak in this round:
+
+- The metal revision is not signed off: run sm5 fails DRC on two markers of
+  rule V0.M1.AUX.3 beside the rerouted tie nets of two spare groups. The
+  metal stage routes its changed nets with M1 as a routing layer, and the
+  next round routes them on M2 to M4 (`signoff/pending`,
+  `runs/reset_enable.rst` section 5). The sign-off's DRC samples 175 of 875
+  windows, so other such spots may exist.
+- The round is not released (see Status), and the integration notes are
+  release 1.2's.
+- Port skew rose from 19.4 to 31.1 ps at SS (limit 37.0 ps) with the new
+  placement, and the base's setup margin fell from +32.5 to +19.0 ps.
+- The metal fix now needs 80 um spare hops and an OR term at AOI data gates
+  (plan section 11.2), because the start's registers moved 100 um away from
+  the counter, and the north band, where the counter stands, holds four of
+  the 71 spare groups.
+- The layout tool's extraction and the sign-off's differ on the metal fix's
+  long wires; the check stage lets a setup miss of up to 14 ps through to
+  the sign-off.
+- The changed-cone comparison's list varies between runs (release 1.2);
+  the proof of the routed netlist decides.
+- The bench's new `core_reset` checks place the release 5 ps after a core
+  edge at every position, and do not scan writes earlier in the reset or
+  within one cycle of its fall, which interface section 6.2 leaves either
+  way. Their bound on the first `rdq` request (6 edges) is the bench's own
+  reading, since the specification gives none, and `STATUS` is not read
+  during the scan.
+- The bound of 11 cycles from acceptance in interface section 4.3 is not
+  checked by the bench.
+- Release 1.1's and 1.2's other weak points below still stand.
 
 ## Release 1.2
 
@@ -388,14 +443,16 @@ models, the four tools listed in `tools/README.rst`, and the sign-off command
 | `make groute` | global route of the placement, for judging the floorplan |
 | `make route` | clock tree (the project's own, plan section 6.2), global and detailed routing, routed repair |
 | `make gds` | fill, final views, GDS, the routed picture and the clock tree picture |
-| `make signoff` | everything above, the sign-off command and the own measurements of the base, then the change-order revision with its checks and its own sign-off, and the views of both |
+| `make signoff` | everything above, the sign-off command and the own measurements of the base, then the change-order and metal revisions, each with its checks and its own sign-off, and the views of all three |
 | `make measure` | SLVT share, utilization, clock insertion, idle power, bump points, route margin |
 | `make check-scan` | shift simulation through all 16 scan chains |
 | `make reset-check`, `make reset-check-gates` | four-state reset simulation of the RTL and of the routed netlist |
 | `make eco` | the change-order revision from the base's routed database, to GDS |
 | `make eco-compare`, `make eco-equiv-check`, `make eco-measure`, `make eco-clock`, `make eco-scan` | layout comparison, equivalence, own measurements (idle power, SLVT share, utilization, bump points), clock insertion and scan shift of the revision |
 | `make eco-signoff` | the sign-off command on the revision |
-| `make views` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of both revisions |
+| `make metal` | the metal revision from the change-order revision's routed database: patched sources, resynthesis, changed cone, mapping onto spares, routing of the changed nets on M1 to M4, check, GDS |
+| `make metal-equiv-check`, `make metal-change-check`, `make metal-measure`, `make metal-clock`, `make metal-scan`, `make metal-reset`, `make metal-signoff` | proofs, own measurements, clock insertion, scan shift, reset check and sign-off of the metal revision |
+| `make views` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of every revision (`REVISION` picks some) |
 | `make model` | Murphi models of the playback protocol (outside CI, about 5 minutes) |
 | `make ci` | the landing checks, as CI runs them |
 
