@@ -47,12 +47,12 @@ The tree then read 77.3 ps at worst, and run b47 routed as set out in the
 following table beside release 1.1's run b44, the layout tool's own figures
 on its extraction.
 
-============================== ================ ================
-Figure                         b44 (release 1.1) b47
-============================== ================ ================
-Setup at SS, hold at FF        +27.3, +10.1 ps  +24.9, +10.1 ps
-Router and antenna violations  0 and 0          0 and 0
-============================== ================ ================
+============================== ================== ================
+Figure                         b44 (release 1.1)  b47
+============================== ================== ================
+Setup at SS, hold at FF        +27.3, +10.1 ps    +24.9, +10.1 ps
+Router and antenna violations  0 and 0            0 and 0
+============================== ================== ================
 
 3 Change-order revision, run e30
 ================================
