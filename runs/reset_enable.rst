@@ -176,6 +176,22 @@ se10  ``rse_eco``   4,790 s     ``SIGNOFF PASS rse_eco: 29 passed``
 sm5   ``rse_metal`` 5,896 s      ``SIGNOFF FAIL rse_metal``: 29 passed, drc failed
 ===== ============= =========== ======================================================
 
+Lines of the three sign-off logs:
+
+::
+
+  s9    PASS  equiv        6 of 6 items passed, 265 s
+  s9    PASS  slack        36 of 36 items passed, 1129 s
+  s9    PASS  ir           2 of 2 items passed, 1455 s
+  s9    SIGNOFF PASS rse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  se10  PASS  frozen       6 of 6 items passed, 655 s
+  se10  PASS  slack        36 of 36 items passed, 1386 s
+  se10  SIGNOFF PASS rse_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  sm5   PASS  frozen       17 of 17 items passed, 718 s
+  sm5   FAIL  drc          3 of 4 items passed, 1456 s
+  sm5   PASS  slack        36 of 36 items passed, 1515 s
+  sm5   SIGNOFF FAIL rse_metal (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, record
+
 The main figures are set beside release 1.2's in the following table.
 
 ============================== =============== =============== ===============
