@@ -39,9 +39,14 @@ METAL_CHAIN_PARITY := 0
 # Spares that an earlier round could not route to, with the reason
 METAL_AVOID := eco/metal_avoid.txt
 
-# route: the layers that may change, and calls of the router
-METAL_LAYERS         := M1-M4
+# route: the routing layers, from M2 as in the base flow, the layers that
+# may change, calls of the router with every other wire held, and the
+# reach and calls of the session that releases the neighbours of the
+# violations left
+METAL_LAYERS         := M2-M4
 METAL_CHANGED_LAYERS := M1 M2 M3 M4 V1 V2 V3
+METAL_HELD_CALLS     := 1
+METAL_RELEASE_MARGIN := 3
 METAL_ROUTE_CALLS    := 3
 
 # The layout tool's extraction puts the far bits of the counter 13.8 ps short
@@ -53,7 +58,7 @@ METAL_THREADS        ?= 4
 
 export METAL_START_TRUE METAL_START_FALSE METAL_STRAY_REGISTER METAL_STRAY_BITS METAL_READ_REGISTER \
        METAL_ID_ONE_BITS METAL_ID_OLD_BIT METAL_ID_NEW_BIT METAL_SPARE_REACH METAL_WIRE_LIMIT \
-       METAL_FANOUT METAL_CLEAR_FANOUT METAL_KIND_PENALTY METAL_CHAIN_PARITY METAL_AVOID METAL_LAYERS METAL_CHANGED_LAYERS METAL_ROUTE_CALLS METAL_SETUP_FLOOR
+       METAL_FANOUT METAL_CLEAR_FANOUT METAL_KIND_PENALTY METAL_CHAIN_PARITY METAL_AVOID METAL_LAYERS METAL_CHANGED_LAYERS METAL_SETUP_FLOOR
 
 METAL_DIRS := $(METAL_STAMPS) $(METAL)/logs $(METAL)/reports $(METAL)/synth
 
@@ -116,29 +121,45 @@ $(METAL)/map.odb: $(METAL_STAMPS)/map
 	  OUT_DEF=$(METAL)/map.def CHANGED_NETS=$(METAL)/changed_nets.txt REPORT_DIR=$(METAL)/reports)
 	@grep -h 'spares used' $(METAL)/logs/map.log
 
-# Route of the changed nets with every other wire held, and the splice of
-# their wiring into the patched DEF
+# Route of the changed nets with every other wire held, then, if the router
+# leaves violations, with the neighbours of those violations released, and
+# the splice of the routed nets' wiring into the patched DEF
 $(METAL_STAMPS)/route: $(METAL)/map.odb FORCE | $(METAL_DIRS)
 	$(call stamp,$(METAL)/map.def $(METAL)/changed_nets.txt eco/metal_route.tcl eco/splice_routes.py \
-	  eco/metal_load.tcl tools/tools.mk,$(LEF_FILES) $(METAL_LAYERS) $(METAL_ROUTE_CALLS) $(METAL_THREADS))
+	  eco/metal_load.tcl tools/tools.mk,$(LEF_FILES) $(METAL_LAYERS) $(METAL_HELD_CALLS) $(METAL_RELEASE_MARGIN) \
+	  $(METAL_ROUTE_CALLS) $(METAL_THREADS))
+
+METAL_ROUTE_ARGS = THREADS=$(METAL_THREADS) IN_DEF=$(METAL)/map.def CHANGED_NETS=$(METAL)/changed_nets.txt \
+	  OUT_DEF=$(METAL)/scratch.def ROUTED_NETS=$(METAL)/routed_nets.txt LEFT=$(METAL)/route_left.txt \
+	  RELEASE_MARGIN=$(METAL_RELEASE_MARGIN) REPORT_DIR=$(METAL)/reports
 
 $(METAL)/routed.odb: $(METAL_STAMPS)/route
-	$(call run_layout,eco/metal_route.tcl,$(METAL)/logs/route.log,THREADS=$(METAL_THREADS) \
-	  IN_DEF=$(METAL)/map.def CHANGED_NETS=$(METAL)/changed_nets.txt OUT_DEF=$(METAL)/scratch.def \
-	  REPORT_DIR=$(METAL)/reports)
-	python3 eco/splice_routes.py $(METAL)/map.def $(METAL)/scratch.def $(METAL)/changed_nets.txt \
+	rm -f $(METAL)/route_left.txt $(METAL)/routed_nets.txt $(METAL)/reports/metal_route_held_drc.rpt \
+	  $(METAL)/logs/route_release.log
+	$(call run_layout,eco/metal_route.tcl,$(METAL)/logs/route.log,$(METAL_ROUTE_ARGS) \
+	  CALLS=$(METAL_HELD_CALLS) RELEASE_NEAR=)
+	@if [ "$$(cat $(METAL)/route_left.txt)" != 0 ]; then \
+	  echo "metal route: $$(cat $(METAL)/route_left.txt) violations left with every other wire held;" \
+	    "their neighbours are released"; \
+	  mv $(METAL)/reports/metal_route_drc.rpt $(METAL)/reports/metal_route_held_drc.rpt; \
+	  $(call run_layout,eco/metal_route.tcl,$(METAL)/logs/route_release.log,$(METAL_ROUTE_ARGS) \
+	    CALLS=$(METAL_ROUTE_CALLS) RELEASE_NEAR=$(METAL)/reports/metal_route_held_drc.rpt); \
+	  grep -h '^metal_route:' $(METAL)/logs/route_release.log; \
+	fi
+	test "$$(cat $(METAL)/route_left.txt)" = 0
+	python3 eco/splice_routes.py $(METAL)/map.def $(METAL)/scratch.def $(METAL)/routed_nets.txt \
 	  $(METAL)/routed.def
 	$(call run_layout,eco/metal_load.tcl,$(METAL)/logs/load.log,IN_DEF=$(METAL)/routed.def OUT_DB=$@)
 
 # Rules, wires and timing of the routed fix
 $(METAL_STAMPS)/check: $(METAL)/routed.odb FORCE | $(METAL_DIRS)
-	$(call stamp,$(METAL)/routed.odb eco/metal_check.tcl eco/changes.tcl flow/corners.tcl flow/setup.tcl \
+	$(call stamp,$(METAL)/routed.odb $(METAL)/routed_nets.txt eco/metal_check.tcl eco/changes.tcl flow/corners.tcl flow/setup.tcl \
 	  $(ECO_SDC) tools/tools.mk $(LAYOUT_HOOKS),$(COMMON_SETTINGS) $(FAST_LIB_FILES) $(METAL_CHANGED_LAYERS) $(METAL_SETUP_FLOOR) $(METAL_THREADS))
 
 $(METAL)/check.odb: $(METAL_STAMPS)/check
 	$(call run_layout,eco/metal_check.tcl,$(METAL)/logs/check.log,THREADS=$(METAL_THREADS) \
 	  IN_DB=$(METAL)/routed.odb SDC_FUNC=$(ECO_SDC) OUT_DB=$@ OUT_DEF=$(METAL)/check.def \
-	  CHANGED_NETS=$(METAL)/changed_nets.txt REPORT_DIR=$(METAL)/reports)
+	  CHANGED_NETS=$(METAL)/routed_nets.txt REPORT_DIR=$(METAL)/reports)
 	@grep -h '^metal_check:' $(METAL)/logs/check.log
 
 $(METAL_STAMPS)/final: $(METAL)/check.odb FORCE | $(METAL_DIRS)

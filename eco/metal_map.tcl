@@ -336,8 +336,13 @@ set chain_taps {}
 proc carry {chain source_net source_place load_place prefix purpose {parity -1}} {
     set start [list $source_net $source_place 0]
     if {[dict exists $::chain_taps $chain]} {
+        # A tap is taken where it is at least one run nearer to the loads
+        # than the chain's source, so that a branch does not double back
+        # along the trunk to save less than a hop.
+        set source_distance [distance [lindex $start 1] $load_place]
         foreach tap [dict get $::chain_taps $chain] {
-            if {[distance [lindex $tap 1] $load_place] < [distance [lindex $start 1] $load_place]} {
+            set d [distance [lindex $tap 1] $load_place]
+            if {$d < [distance [lindex $start 1] $load_place] && $d <= $source_distance - $::longest} {
                 set start $tap
             }
         }
