@@ -1183,8 +1183,11 @@ following steps, each a scripted stage of ``make metal``.
    register's clock gate, and its last nets run late and on M5. Both pairs
    are carried to each region of loads by chains of spare repeaters and
    joined there, by a ``NAND2`` for each chunk of loads. The farthest region
-   is served first, and a later region's chain branches off the nearest
-   hop of an earlier one, so that the regions share a trunk. Where the
+   is served first, and a later region's chain branches off the hop of an
+   earlier one that is nearest to its loads, so that the regions share a
+   trunk, but only where that hop is at least one run (80 um) nearer to
+   them than the chain's source, so that a branch does not double back
+   along the trunk. Where the
    register's data gate is an AND-type cell that takes the synchronous
    reset as a term, that pin moves to a clear of the reset and the start
    (an ``AOI21`` with the reset inverted, or an ``AND2`` of the reset and
@@ -1212,23 +1215,36 @@ following steps, each a scripted stage of ``make metal``.
    one is free within reach, else a ``BUFx2``, an ``INVx3`` or an
    ``INVx1``, and an inverter beside the loads sets the chain's sense where
    needed. A spare or a register data pin that the router could not reach
-   in an earlier round is left out by name, with the reason, in
-   ``eco/metal_avoid.txt``.
+   in an earlier round, or whose mapping missed setup there, is left out by
+   name, with the reason, in ``eco/metal_avoid.txt``; a register whose data
+   pin is left out takes its ``AND2`` in front of an AND term of its data
+   gate.
 5. **Reconnection.** The spares' inputs are taken off their tie nets and put
    on the term nets, their outputs drive the registers' data inputs, and
    the old data nets feed the spares. No cell is added, removed, moved or
    resized. The nets whose pins changed are the changed nets.
-6. **Route.** The changed nets are routed on M1 to M4 with every other wire
-   held. In a scratch session read from the patched DEF, every other net is
-   made special, with its wires as special wires, so that the router cannot
-   move them; the changed nets are then routed, and their new wiring alone
-   is spliced into the patched DEF. A changed net is rerouted whole, so a
-   net whose old wiring reaches M5 or above cannot change; the mapping
-   fails on such a net, and takes its terms from nets that stay on M1 to M4
-   (the mapping report lists each changed net's old layers).
+6. **Route.** The changed nets are routed on M2 to M4, the layers that the
+   base flow routes on, with every other wire held. In a scratch session
+   read from the patched DEF, every other net is made special, with its
+   wires as special wires, so that the router cannot move them; the changed
+   nets are then routed in one call of the router. Where that call leaves
+   violations, a second session, read again from the patched DEF, releases
+   the nets with wiring within 3 um of a violation of a changed net: they
+   keep their wires, which the router may move on M2 to M4 to make room.
+   Clock nets, special nets and nets with wiring above M4 stay held. That
+   session routes in up to three calls, each starting from the last one's
+   wires, and the stage fails on any violation left. The wiring of the
+   changed and the released nets alone is spliced into the patched DEF. A
+   changed net is rerouted whole, so a net whose old wiring reaches M5 or
+   above cannot change; the mapping fails on such a net, and takes its
+   terms from nets that stay on M1 to M4 (the mapping report lists each
+   changed net's old layers). No wire is routed on M1: with M1 as a routing
+   layer, the sign-off's rule V0.M1.AUX.3 (a ``V0`` as wide as the ``M1``
+   across it) failed at two tie nets that the router had wired on M1. M1
+   changes only at the landings of the ``V1`` cuts on pins.
 7. **Checks.** The stage fails on a router violation, an antenna violation,
-   a wire on M5 or above of a changed net, a slew, capacitance or fanout
-   over its limit on a changed net, or a hold miss at FF on extracted
+   a wire on M5 or above of a changed or released net, a slew, capacitance
+   or fanout over its limit on one of them, or a hold miss at FF on extracted
    wires. The layout tool's extraction times the counter's far bits up to
    14 ps short of setup at SS, where the sign-off's own extraction gives
    them 18 ps to spare, so a setup miss of up to 14 ps is left to the
