@@ -225,11 +225,12 @@ signals from M2 and touches M1 only for pin access, so the next round routes
 the changed nets on M2 to M4; only the masks of M1 to M4 may change, so that
 stays within the revision's bound. Release 1.2's run m1 routed the same way
 and passed, but the deck runs on 175 of the die's 875 windows, so it may
-not have met such a spot. The miss stands in ``signoff/pending``.
+not have met such a spot. The miss stood in ``signoff/pending`` until run
+sm6 (section 6).
 
 The port skew, the spread of the port registers' clock arrivals, rose with
-the new placement and stays under its limit of 37.0 ps. The lines of ``runs/signoff.csv`` are those of runs s9, se10 and
-sm5. The own measurements of every revision passed in the same call: bump
+the new placement and stays under its limit of 37.0 ps. The lines of ``runs/signoff.csv`` of ``rse`` and ``rse_eco`` are those of
+runs s9 and se10 (those of ``rse_metal`` are run sm7's, section 6). The own measurements of every revision passed in the same call: bump
 points, SLVT share, utilization, clock insertion, idle power, scan shift of
 16 chains, the four-state reset checks, the change-order comparison (1,793
 cells added or moved, 1.59%), equivalence, the spare check (71 groups,
@@ -237,12 +238,144 @@ farthest register 39.9 um, at least 72 free spares within 80 um) and the
 metal revision's own steps. The machine's used memory, sampled every 30 s,
 peaked at 36.0 GB of 47 GB.
 
-6 Not run or not judged
+6 Metal fix routed from M2, run m3
+==================================
+
+The next round routed the changed nets on M2 to M4 (``METAL_LAYERS`` =
+M2-M4), on the files of commit d3e56b5 and layout e30. Its rounds are
+listed in the following table; setup is the layout tool's at SS over the
+whole design.
+
+===== ============================================================ ================ ==========================
+Round Route and mapping                                            Setup (ps)       Result
+===== ============================================================ ================ ==========================
+11    M2 to M4, every other wire held, 3 calls                     n/a              4 router violations
+12    nets within 3 um of the violations released                  -77.3            chains up to 220 um
+13    a branch only where it is one run nearer than the source     -19.0            bit 15's AND2 48 um off
+14    bit 15's data pin avoided                                    -2.8             kept, commit d3e56b5
+===== ============================================================ ================ ==========================
+
+In round 11 the router left, in each of three calls, a short on M3
+between ``metal_nstart_r0_false_hop0`` and ``metal_nstart_r0_true_hop1`` at
+(76.68, 235.44) um, at the south-west corner of SRAM ``g_queue[5]``, where
+the SRAM's pin wires fill every M3 track of its halo, and end-of-line
+violations on M2 at spare group 25 between the chain net from
+``spare_g25_buf4_0`` and the tie net at the input of ``spare_g25_buf2_0``
+beside it. Without M1 the router has one vertical layer there. Trials that
+did not clear the short, and were not kept:
+
+* the halos given no room in the global route: the detailed router's wires
+  left the guides, which kept to x = 73.5 um and less, and ran in the halo;
+* the free stretches of every halo track filled with blockages in the
+  scratch session (4,426 of them): the nets passed through the SRAM's pin
+  field, where no stretch was free;
+* the router's seed at 1, and each of the two nets routed first (one call
+  each);
+* ``metal_nstart_r0_false_hop0`` routed alone with every other wire held: a
+  cut spacing violation on V3 with a held net at (75.22, 234.94) um;
+* blockages over the macros and their halos: 54,204 violations between held
+  wires and the blockages;
+* ``spare_g25_buf4_0`` avoided: the short stayed, and the inverted chain took
+  a ``BUFx2`` there (-74.4 ps after round 12's release);
+* ``spare_g24_buf4_0`` avoided as well: the route closed, at -82.0 ps,
+  since the chains took ``BUFx2`` hops;
+* the chains' nets routed first (``-first_nets``) in round 12: -97.7 ps.
+
+Round 12 releases, in a second session, the 297 nets with wiring within
+3 um of the four violations, other than clock nets and nets with wiring
+above M4 (794 of those stayed held), and the router moved them to make room:
+the route closed in two calls. The chains ran longer than on M1 to M4:
+``metal_nstart_r0_true_hop1`` took 220.2 um against 177.8 um in run m2, and
+setup fell to -77.3 ps at ``CPL_STRAY`` [0], whose region (one load, at
+(63.7, 70.1) um) branched off that net at spare group 24 and ran 60 um back
+south-west, for a gain of 5 um over a start at the chain's source. In round
+13 a region branches off a hop only where it is at least one run (80 um)
+nearer to its loads than the chain's source, so that regions 1 and 2 start
+from the source. The worst end was then ``CPL_STRAY`` [15], at -19.0 ps, on
+the count's own path: its ``AND2`` stood 48 um off, at the data input.
+Round 14 leaves that data pin out (``eco/metal_avoid.txt``), so that the
+``AND2`` goes in front of an AND term of the data gate.
+
+Run m3 is the metal revision of round 14 on run e30, built by ``make
+metal THREADS=8``. It used 53 spares, listed by kind in the following table
+(from the mapping report), and routed 102 changed nets. The route's first
+session left 5 violations; the second released 291 nets within 3 um of them
+(937 clock nets or nets above M4 stayed held) and closed in one call, with
+no router or antenna violation. No changed or released net has a wire on
+M1 (a count of the M1 wire segments in the spliced DEF gave 0).
+
+============================================ ======= ==========================
+Use                                          Spares  Kind
+============================================ ======= ==========================
+Start, true and inverted terms               2       NOR2x1, AND2x2
+Chains                                       16      BUFx4f (13), BUFx2 (3)
+Joins of the chain ends                      9       NAND2x1
+Clears of the moved reset pins               3       AOI21x1 with an INVx1 for
+                                                     the reset's sense, AND2x2
+AND2s at data inputs and AND terms           21      AND2x2
+OR term of bit 16's AOI211                   1       AO22x1
+ID bit 9, AND2 at its gate's AND term        1       AND2x2
+============================================ ======= ==========================
+
+The longest routed nets are listed in the following table (from the check
+stage's wire report, whose layers include those of the vias' landings).
+
+============================== ========= ===== ==========================
+Net                            Length    Pins  Layers
+============================== ========= ===== ==========================
+``metal_nstart_r2_true_hop1``  170.9 um  6     M2 to M4, V1 to V3
+``metal_nstart_r0_true_hop2``  131.1 um  6     M2 to M4, V1 to V3
+``metal_nstart_r2_false_hop1`` 114.3 um  6     M2 to M4, V1 to V3
+``metal_nstart_r1_true_hop1``  110.1 um  2     M2 to M4, V1 to V3
+============================== ========= ===== ==========================
+
+The layout tool's extraction gives the routed fix -2.8 ps setup at SS
+(``CPL_STRAY`` [15], on the chain from the start) and +10.1 ps hold at FF
+over the whole design; the stage lets a miss of up to 14 ps through to the
+sign-off.
+
+The routed netlist is equivalent to the patched RTL (``make
+metal-equiv-check``, 142 s), and the change-order netlist is not (``make
+metal-change-check``). A build of the same commit in the sign-off's build
+folder at 8 threads gave the same final DEF and GDS of all three
+revisions (``sha256sum``).
+
+Two sign-off runs judged layout m3. Run sm6
+(``make metal-signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit d3e56b5)
+found no marker of rule V0.M1.AUX.3 and failed only on the pending row that
+named it::
+
+  sm6   FAIL  drc          3 of 4 items passed, 1174 s
+          fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row
+          rse_metal:drc:rule/V0.M1.AUX.3: remove the row
+  sm6   SIGNOFF FAIL rse_metal (not signed off): 29 passed; failed: drc; not applicable: antenna, rebuilt, levels, record
+
+Commit 730095b removed the row, and the same command on that commit (run
+sm7, 5,058 s) passed::
+
+  sm7   PASS  frozen       17 of 17 items passed, 732 s
+  sm7   PASS  drc          3 of 3 items passed, 1547 s
+  sm7   PASS  slack        36 of 36 items passed, 1572 s
+  sm7   PASS  ir           2 of 2 items passed, 2222 s
+  sm7   PASS  faults       1 of 1 items passed, 174 s
+  sm7   SIGNOFF PASS rse_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Run sm7 gives +11.3 ps setup at SS and +6.8 ps hold, 31.2 ps port skew at
+SS, a static drop of 2.71% on VDD and 2.69% on VSS, and 180.65 mW at the
+workload; the lines of ``rse_metal`` in ``runs/signoff.csv`` are its. The
+revision's own steps passed on run m3 in the same build folder: idle power
+5.45% of full load, SLVT share 10.43%, utilization 70.17%, 192 VDD and 192
+VSS bump points, 71 spare groups with the farthest register 39.9 um from
+one and at least 64 free spares within 80 um (1,651 free), clock insertion
+362.0, 289.2 and 252.8 ps at SS, TT and FF, scan shift of 16 chains, the
+four-state reset check of the routed netlist, and 15 of 15 hand-off views
+(``make views REVISION=metal``). The pictures of run m3 are
+``runs/images/routed_m3.png`` and ``runs/images/metal_fix_m3.png``.
+
+7 Not run or not judged
 =======================
 
-The metal revision was not routed again on M2 to M4 and not signed off
-again after run sm5. The release bars (``signoff run --release``) were not
-run on this round,
+The release bars (``signoff run --release``) were not run on this round,
 and no release run from a clean clone was made; the round is not released.
 The integration notes still give release 1.2's pins and chains. DRC in the
 sign-off samples its windows, and the stock markers (144,891 on run s9) are

@@ -53,8 +53,8 @@ rse_metal,hold_slack_ns,0.006796
 rse_metal,max_delays_ns,10.7407
 rse_metal,metal_cells_changed,0
 rse_metal,period_ns,0.7407
-rse_metal,power_mw,180.645
-rse_metal,setup_slack_ns,0.014862
+rse_metal,power_mw,180.646
+rse_metal,setup_slack_ns,0.011284
 rse_metal,synth_cells,79374
 rse_metal,timed_endpoints,151268
-rse_metal,wire_length_um,2.05093e+06
+rse_metal,wire_length_um,2.05123e+06

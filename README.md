@@ -10,36 +10,40 @@ for the first stepping; a change-order revision for the second, which moves
 the playback pins to the south edge, gives the egress and completion ports
 52% of the period in external delay and carries 71 groups of spare cells;
 and a metal revision of the second stepping, which carries one functional
-change (interface section 8) in the wiring of M1 to M4 alone.
+change (interface section 8) in the wiring of M2 to M4 alone, with M1
+touched only at the landings of V1 cuts on pins.
 
 ![Routed layout of run b47](runs/images/routed_b47.png)
 
 The layout shown is the base as `make` builds it now (run b47). Its clock
 tree is drawn over the floorplan in `runs/images/clock_tree_b47.png`, the
 change-order revision with its spares (run e30) in
-`runs/images/routed_e30.png`, and the metal revision (run m2) in
-`runs/images/routed_m2.png`, with its new wiring picked out in
-`runs/images/metal_fix_m2.png`.
+`runs/images/routed_e30.png`, and the metal revision (run m3) in
+`runs/images/routed_m3.png`, with its new wiring picked out in
+`runs/images/metal_fix_m3.png`.
 
 ## Status
 
 The RTL changed once since release 1.2: commit c8a0851 starts a recording
 or playback whose enable is written while `core_rst_n` is low or just after
 its release (interface section 6.2). All three revisions were laid out
-again from it by `make` (runs b47, e30 and m2, `runs/reset_enable.rst`), and
-one `make signoff THREADS=8 SIGNOFF_ARGS=--record` on the files of commit
-aa56526 ran their sign-offs with the lock check, the own measurements and
-the views. The base and the change-order revision pass: `SIGNOFF PASS rse:
-28 passed` (run s9) and `SIGNOFF PASS rse_eco: 29 passed` (run se10). The
-metal revision does not: run sm5 ends `SIGNOFF FAIL rse_metal (not signed
-off): 29 passed; failed: drc`, on two markers of rule V0.M1.AUX.3 where the
-fix's new wiring on M1 meets a cell's V0. Every other check of sm5 passes,
-and the miss stands in `signoff/pending`.
+again from it by `make` (runs b47, e30 and m3, `runs/reset_enable.rst`), and
+all three are signed off. One `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+on the files of commit aa56526 gave `SIGNOFF PASS rse: 28 passed` (run s9)
+and `SIGNOFF PASS rse_eco: 29 passed` (run se10), with the lock check, the
+own measurements and the views. Its metal sign-off (run sm5, layout m2)
+failed DRC on two markers of rule V0.M1.AUX.3 at tie nets that the metal
+stage had routed on M1. The metal fix is now routed on M2 to M4 (commit
+d3e56b5, layout m3): run sm6 found no such marker and failed only on the
+stale pending row, which commit 730095b removed, and
+`make metal-signoff THREADS=8 SIGNOFF_ARGS=--record` on that commit gives
+`SIGNOFF PASS rse_metal: 30 passed` (run sm7). `signoff/pending` is empty.
 
 No script or patch of the change order or the metal revision became
-unneeded with the new layouts. The metal mapping (`eco/metal_map.tcl`) was
-extended for the new netlist and placement (plan section 11.2, step 4), and
-its form of release 1.2 runs at commit 62d7ba1.
+unneeded with the new layouts. The metal mapping (`eco/metal_map.tcl`) and
+route (`eco/metal_route.tcl`) were extended for the new netlist and placement
+(plan section 11.2, steps 4 and 6), and their forms of release 1.2 run at
+commit 62d7ba1.
 
 Releases 1.2 (commits 363ad23 and 62d7ba1) and 1.1 (commit 542ade0) stand
 at their commits, with the layouts and figures given in their sections
@@ -61,9 +65,9 @@ chains, which the new placement moved.
 | Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, own clock tree with clusters of 26 um, no router violation (run b47) |
 | Base sign-off | closed: run s9 gives `SIGNOFF PASS rse: 28 passed` on run b47, lock included |
 | Change-order revision | closed: run e30 built by `make eco` on b47 (71 spare groups), compared, proved equivalent, measured; run se10 gives `SIGNOFF PASS rse_eco: 29 passed` |
-| Metal revision | open: run m2 built by `make metal` on e30, proved equivalent to the patched RTL and measured; run sm5 fails DRC (rule V0.M1.AUX.3, 2 markers on the fix's M1 wiring), listed in `signoff/pending`; its 29 other checks pass |
-| Own measurements | all pass for the three revisions in the same `make signoff` (25 of its 26 steps; the 26th is the metal sign-off) |
-| Hand-off views | built for the three revisions in the same call, 15 of 15 each |
+| Metal revision | closed: run m3 built by `make metal` on e30 (fix routed on M2 to M4), proved equivalent to the patched RTL and measured; run sm7 gives `SIGNOFF PASS rse_metal: 30 passed` |
+| Own measurements | all pass for the three revisions: base and change order in the `make signoff` of commit aa56526, the metal revision's own steps again on run m3 (commit 730095b) |
+| Hand-off views | 15 of 15 for each revision: base and change order in the same call, the metal revision's again on run m3 |
 | Release of this round | open: release bars and a release run from a clean clone not run |
 | Integration notes | open: pins, scan chains and figures are release 1.2's (runs b44, e29, m1) |
 | Release 1.2, one `make signoff` over all three revisions from one clean clone | superseded by this round; release 1.2 stays marked at its commits |
@@ -71,47 +75,50 @@ chains, which the new placement moved.
 ## Enable across a core reset
 
 The targets are set against the figures of this round in the following
-table. Sign-off figures are from runs s9, se10 and sm5 on commit aa56526,
-and own measurements (make targets named) are from the same `make signoff`.
+table. Sign-off figures are from runs s9 and se10 on commit aa56526 and run
+sm7 on commit 730095b (layout m3). Own measurements (make targets named) of
+the base and the change order are from the `make signoff` of commit aa56526,
+and the metal revision's from its own steps on run m3.
 Timing is the sign-off command's, on extracted parasitics, with 5% derates
 and the SRAM's typical-only view.
 
 | Target | Limit | Base | Change order with spares | Metal revision | Source |
 |---|---|---|---|---|---|
-| Setup at SS | 0 ps or more; the second stepping with 52% budgets on egr and cpl | +19.0 ps | +12.0 ps | +14.9 ps | s9, se10, sm5 |
-| Hold at SS and FF | 0 ps or more | +7.1 ps | +6.8 ps | +6.8 ps | s9, se10, sm5 |
-| Record and playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s (patched bench) | bench in s9, se10, sm5 |
-| Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | 5 cycles | bench in s9, se10, sm5 |
-| Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% of the patched RTL | s9, se10, sm5 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | s9, se10, sm5 |
-| Gate-level simulation | bench passes on the netlist | 24 of 24 | 24 of 24 | 24 of 24 | s9, se10, sm5 |
-| Equivalence | proved | routed netlist to the RTL | to the RTL (also `make eco-equiv-check`) | to the resynthesized and the patched RTL (also `make metal-equiv-check`); the change-order netlist is not (`make metal-change-check`) | s9, se10, sm5 |
-| Size | about 80,000 cells, 24 SRAMs | 78,195 synthesized cells, 24 SRAMs | same netlist; 1,775 spares and ties counted apart | 79,374 in the patched RTL's synthesis | s9, se10, sm5 |
-| Cells added or moved | 3,301 (3% of release 1.1's base) | n/a | 1,793 (1.59% of the base's 113,027) | none against e30 | `make eco-compare`, se10 and sm5 goals |
-| Masks changed | M1 to M4 and V1 to V3 in the metal revision | n/a | all layers (second stepping) | M1 to M4, V1 to V3; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept | sm5 frozen |
-| Spare reach | a group within 40 um of every register, 48 free spares within 80 um | n/a | 39.9 um, 72 (71 groups, 1,704 free) | 39.9 um, 65 (1,656 free) | `make eco-measure`, `make metal-measure` |
+| Setup at SS | 0 ps or more; the second stepping with 52% budgets on egr and cpl | +19.0 ps | +12.0 ps | +11.3 ps | s9, se10, sm7 |
+| Hold at SS and FF | 0 ps or more | +7.1 ps | +6.8 ps | +6.8 ps | s9, se10, sm7 |
+| Record and playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s (patched bench) | bench in s9, se10, sm7 |
+| Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | 5 cycles | bench in s9, se10, sm7 |
+| Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% of the patched RTL | s9, se10, sm7 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | s9, se10, sm7 |
+| Gate-level simulation | bench passes on the netlist | 24 of 24 | 24 of 24 | 24 of 24 | s9, se10, sm7 |
+| Equivalence | proved | routed netlist to the RTL | to the RTL (also `make eco-equiv-check`) | to the resynthesized and the patched RTL (also `make metal-equiv-check`); the change-order netlist is not (`make metal-change-check`) | s9, se10, sm7 |
+| Size | about 80,000 cells, 24 SRAMs | 78,195 synthesized cells, 24 SRAMs | same netlist; 1,775 spares and ties counted apart | 79,374 in the patched RTL's synthesis | s9, se10, sm7 |
+| Cells added or moved | 3,301 (3% of release 1.1's base) | n/a | 1,793 (1.59% of the base's 113,027) | none against e30 | `make eco-compare`, se10 and sm7 goals |
+| Masks changed | M1 to M4 and V1 to V3 in the metal revision | n/a | all layers (second stepping) | M2 to M4, V1 to V3, M1 at the V1 landings; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept | sm7 frozen |
+| Spare reach | a group within 40 um of every register, 48 free spares within 80 um | n/a | 39.9 um, 72 (71 groups, 1,704 free) | 39.9 um, 64 (1,651 free) | `make eco-measure`, `make metal-measure` |
 | Clock insertion | 380 ps | 362.0, 289.2, 252.8 ps at SS, TT, FF | 362.0, 289.2, 252.8 ps | 362.0, 289.2, 252.8 ps | `make check-clock`, `make eco-clock`, `make metal-clock` |
-| Port skew | 37.0 ps | 31.1 ps at SS | 31.2 ps at SS | 31.2 ps at SS | s9, se10, sm5 |
-| Static drop | 3% per rail | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | s9, se10, sm5 |
-| Power at the workload | none | 180.52 mW | 180.64 mW | 180.65 mW | s9, se10, sm5 |
+| Port skew | 37.0 ps | 31.1 ps at SS | 31.2 ps at SS | 31.2 ps at SS | s9, se10, sm7 |
+| Static drop | 3% per rail | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | s9, se10, sm7 |
+| Power at the workload | none | 180.52 mW | 180.64 mW | 180.65 mW | s9, se10, sm7 |
 | Idle power | 15% of full load | 5.44% | 5.45% | 5.45% (patched bench) | `make check-idle-power`, `make eco-measure`, `make metal-measure` |
 | SLVT share | 35% | 10.58% | 10.43% (10.59% without spares) | 10.43% | same |
 | Utilization, final | none | 69.95% | 70.17% | 70.17% | same |
 | Bumps of the drop | on the M9 straps | 192 VDD, 192 VSS | 192 VDD, 192 VSS | 192 VDD, 192 VSS | same |
 | Scan | 16 chains, flushed in simulation | 16 of 16 | 16 of 16 | 16 of 16 | `make check-scan`, `make eco-scan`, `make metal-scan` |
 | Reset | no control output unknown after reset | RTL and routed netlist pass | routed netlist passes | routed netlist passes | reset checks |
-| DRC and LVS of the GDS | clean | pass | pass | fails: 2 markers of V0.M1.AUX.3 (run sm5); LVS passes | s9, se10, sm5 |
-| Patched copy, fault planted | bench fails on the frozen RTL in the copy | n/a | n/a | fails, as it must | sm5 faults |
+| DRC and LVS of the GDS | clean | pass | pass | pass (run sm5 failed on 2 markers of V0.M1.AUX.3 with the fix routed on M1) | s9, se10, sm7 |
+| Patched copy, fault planted | bench fails on the frozen RTL in the copy | n/a | n/a | fails, as it must | sm7 faults |
 | Views (GDS, LEF, Liberty SS, TT, FF each mode, netlist, SPEF, SDC) | built and checked | 15 of 15 | 15 of 15 | 15 of 15 | `make views` |
 
 What stays open or weak in this round:
 
-- The metal revision is not signed off: run sm5 fails DRC on two markers of
-  rule V0.M1.AUX.3 beside the rerouted tie nets of two spare groups. The
-  metal stage routes its changed nets with M1 as a routing layer, and the
-  next round routes them on M2 to M4 (`signoff/pending`,
-  `runs/reset_enable.rst` section 5). The sign-off's DRC samples 175 of 875
-  windows, so other such spots may exist.
+- The metal fix's route needed a second session that released 291 nets
+  within 3 um of the router's violations (plan section 11.2, step 6), which
+  the router then moved on M2 to M4; their wiring is part of the revision.
+  The layout tool gives the fix -2.8 ps setup at SS, where the sign-off
+  gives +11.3 ps; the check stage lets a miss of up to 14 ps through.
+- The sign-off's DRC samples 175 of 875 windows, so a marker outside them
+  is not seen.
 - The round is not released (see Status), and the integration notes are
   release 1.2's.
 - Port skew rose from 19.4 to 31.1 ps at SS (limit 37.0 ps) with the new
@@ -120,9 +127,6 @@ What stays open or weak in this round:
   (plan section 11.2), because the start's registers moved 100 um away from
   the counter, and the north band, where the counter stands, holds four of
   the 71 spare groups.
-- The layout tool's extraction and the sign-off's differ on the metal fix's
-  long wires; the check stage lets a setup miss of up to 14 ps through to
-  the sign-off.
 - The changed-cone comparison's list varies between runs (release 1.2);
   the proof of the routed netlist decides.
 - The bench's new `core_reset` checks place the release 5 ps after a core
@@ -450,7 +454,7 @@ models, the four tools listed in `tools/README.rst`, and the sign-off command
 | `make eco` | the change-order revision from the base's routed database, to GDS |
 | `make eco-compare`, `make eco-equiv-check`, `make eco-measure`, `make eco-clock`, `make eco-scan` | layout comparison, equivalence, own measurements (idle power, SLVT share, utilization, bump points), clock insertion and scan shift of the revision |
 | `make eco-signoff` | the sign-off command on the revision |
-| `make metal` | the metal revision from the change-order revision's routed database: patched sources, resynthesis, changed cone, mapping onto spares, routing of the changed nets on M1 to M4, check, GDS |
+| `make metal` | the metal revision from the change-order revision's routed database: patched sources, resynthesis, changed cone, mapping onto spares, routing of the changed nets on M2 to M4 (a second session releasing the neighbours of violations), check, GDS |
 | `make metal-equiv-check`, `make metal-change-check`, `make metal-measure`, `make metal-clock`, `make metal-scan`, `make metal-reset`, `make metal-signoff` | proofs, own measurements, clock insertion, scan shift, reset check and sign-off of the metal revision |
 | `make views` | GDS, LEF, timing models at SS, TT and FF, netlist, SPEF and SDC of every revision (`REVISION` picks some) |
 | `make model` | Murphi models of the playback protocol (outside CI, about 5 minutes) |
