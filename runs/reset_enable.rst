@@ -372,12 +372,98 @@ four-state reset check of the routed netlist, and 15 of 15 hand-off views
 (``make views REVISION=metal``). The pictures of run m3 are
 ``runs/images/routed_m3.png`` and ``runs/images/metal_fix_m3.png``.
 
-7 Not run or not judged
+7 Release run
+=============
+
+The release run is one ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+from a clean clone of commit aabff5f into an empty build folder, beside the
+lock folder, so that every sign-off run also compared the lock. It started
+at 15:38 and ended after 4 h 23 min, and all 26 of its steps passed: the
+three sign-offs, the own measurements of each revision, the change-order
+comparison and proofs, the metal revision's build and proofs, and the
+views. The synthesis and layout of the base took 5 min.
+
+The base, change-order and metal layouts that it built are those of runs
+b47, e30 and m3 byte for byte (final DEF and routed netlist compared by
+sha256). The GDS files have the same sizes as those of the earlier builds
+and differ in 1,668 bytes each, which were not decoded; the merge writes
+time stamps into the file. Their pictures are
+therefore those already committed: ``runs/images/routed_b47.png``,
+``runs/images/routed_e30.png``, ``runs/images/routed_m3.png`` and
+``runs/images/metal_fix_m3.png``.
+
+===== ============= ======== ================================ =====================================
+Run   Configuration Commit   Scope                            Verdict
+===== ============= ======== ================================ =====================================
+s10   ``rse``       aabff5f  whole, ``--release``, 4,657 s    ``SIGNOFF PASS rse: 29 passed``
+se11  ``rse_eco``   aabff5f  whole, ``--release``, 4,524 s    ``SIGNOFF PASS rse_eco: 30 passed``
+sm8   ``rse_metal`` aabff5f  whole, ``--release``, 4,998 s    ``SIGNOFF PASS rse_metal: 31 passed``
+===== ============= ======== ================================ =====================================
+
+Each ``--release`` run is a whole sign-off with the release bars added: the
+record check, which held every figure of ``runs/signoff.csv`` within 2%
+(rows of runs s9, se10 and sm7), and no open item. The metal revision's
+planted fault runs in every whole run; the other two configurations plant
+none. Lines of the three sign-off logs:
+
+::
+
+  s10   PASS  lock         2 of 2 items passed, 0 s
+  s10   PASS  drc          3 of 3 items passed, 1051 s
+  s10   PASS  slack        36 of 36 items passed, 1228 s
+  s10   PASS  ir           2 of 2 items passed, 1593 s
+  s10   PASS  record       21 of 21 items passed, 0 s
+  s10   SIGNOFF PASS rse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  se11  PASS  lock         1 of 1 items passed, 0 s
+  se11  PASS  frozen       6 of 6 items passed, 557 s
+  se11  PASS  drc          3 of 3 items passed, 1120 s
+  se11  PASS  slack        36 of 36 items passed, 1295 s
+  se11  PASS  ir           2 of 2 items passed, 1470 s
+  se11  PASS  record       22 of 22 items passed, 0 s
+  se11  SIGNOFF PASS rse_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  sm8   PASS  lock         1 of 1 items passed, 0 s
+  sm8   PASS  frozen       17 of 17 items passed, 612 s
+  sm8   PASS  drc          3 of 3 items passed, 1276 s
+  sm8   PASS  slack        36 of 36 items passed, 1278 s
+  sm8   PASS  ir           2 of 2 items passed, 1583 s
+  sm8   PASS  faults       1 of 1 items passed, 191 s
+  sm8   PASS  record       22 of 22 items passed, 0 s
+  sm8   SIGNOFF PASS rse_metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of the three reports equals that of runs s9, se10 and sm7,
+apart from the simulator's run time, so the figures of sections 5 and 6
+stand: setup +19.0, +12.0 and +11.3 ps at SS, hold +7.1, +6.8 and +6.8 ps
+at FF, port skew 31.1, 31.2 and 31.2 ps at SS, static drop 2.71% (VDD) and
+2.69% (VSS), and power 180.52, 180.64 and 180.65 mW, for the base, the
+change order and the metal revision.
+
+The own steps of the run passed with the figures of the following table.
+
+============================ ========================= ========================= =========================
+Step                         Base                      Change order with spares  Metal revision
+============================ ========================= ========================= =========================
+Clock insertion, SS/TT/FF    362.0, 289.2, 252.8 ps    362.0, 289.2, 252.8 ps    362.0, 289.2, 252.8 ps
+Idle power                   5.44%                     5.45%                     5.45%
+SLVT share                   10.58%                    10.43% (10.59% without    10.43% (10.59% without
+                                                       spares)                   spares)
+Utilization, final           69.95%                    70.17%                    70.17%
+Bumps                        192 VDD, 192 VSS          192 VDD, 192 VSS          192 VDD, 192 VSS
+Scan                         16 chains                 16 chains                 16 chains
+Reset                        RTL and routed netlist    routed netlist            routed netlist
+Spares                       n/a                       71 groups, 39.9 um, 72    71 groups, 39.9 um, 64,
+                                                       within 80 um, 1,704 free  1,651 free
+Equivalence                  in sign-off               to the frozen RTL         to the patched RTL;
+                                                                                 change-order netlist
+                                                                                 not equivalent, as it
+                                                                                 must be
+Views                        15 of 15                  15 of 15                  15 of 15
+============================ ========================= ========================= =========================
+
+The machine's used memory, sampled every 30 s, peaked at 34.8 GB of 47 GB.
+
+8 Not run or not judged
 =======================
 
-The release bars (``signoff run --release``) were not run on this round,
-and no release run from a clean clone was made; the round is not released.
-The integration notes still give release 1.2's pins and chains. DRC in the
-sign-off samples its windows, and the stock markers (144,891 on run s9) are
-not judged. The SRAM views are typical only. The cause of the wider port
+DRC in the sign-off samples its windows, and the stock markers (144,891
+on runs s9 and s10) are not judged. The SRAM views are typical only. The cause of the wider port
 skew was not examined.

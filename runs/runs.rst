@@ -135,7 +135,9 @@ se10 passed, and sm5 failed on two DRC markers of the metal fix's M1
 wiring, its other 29 checks passed. Run m3 is the metal revision routed on M2 to M4 (commit
 d3e56b5); sign-off run sm6 on it failed only on the stale pending row of
 that rule, and run sm7 on commit 730095b passed (``SIGNOFF PASS rse_metal:
-30 passed``).
+30 passed``). The release run of release 1.3 rebuilt b47, e30 and m3 byte
+for byte from a clean clone of commit aabff5f, and its release sign-offs
+s10, se11 and sm8 passed (runs/reset_enable.rst, section 7).
 
 Runs e29 and m1 are the layouts of release 1.2 (runs/release12.rst): e29 is
 the change-order revision of run e28 with 72 spare groups, and m1 the metal
@@ -194,5 +196,5 @@ b46, in the clock insertion record). The file runs/signoff.csv holds the
 main figures as the sign-off command wrote them with ``--record``: the rows
 of ``rse`` are those of run s9, the rows of ``rse_eco`` those of run se10,
 and the rows of ``rse_metal`` those of run sm7. The round of the core reset
-enable fix (b47, e30, m2, m3, s9, se10, sm5, sm6 and sm7) has a record of
-its own.
+enable fix (b47, e30, m2, m3, s9, se10, sm5, sm6 and sm7) and the release
+run of release 1.3 (s10, se11 and sm8) have a record of their own.

@@ -24,38 +24,35 @@ change-order revision with its spares (run e30) in
 
 ## Status
 
-The RTL changed once since release 1.2: commit c8a0851 starts a recording
-or playback whose enable is written while `core_rst_n` is low or just after
-its release (interface section 6.2). All three revisions were laid out
-again from it by `make` (runs b47, e30 and m3, `runs/reset_enable.rst`), and
-all three are signed off. One `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-on the files of commit aa56526 gave `SIGNOFF PASS rse: 28 passed` (run s9)
-and `SIGNOFF PASS rse_eco: 29 passed` (run se10), with the lock check, the
-own measurements and the views. Its metal sign-off (run sm5, layout m2)
-failed DRC on two markers of rule V0.M1.AUX.3 at tie nets that the metal
-stage had routed on M1. The metal fix is now routed on M2 to M4 (commit
-d3e56b5, layout m3): run sm6 found no such marker and failed only on the
-stale pending row, which commit 730095b removed, and
-`make metal-signoff THREADS=8 SIGNOFF_ARGS=--record` on that commit gives
-`SIGNOFF PASS rse_metal: 30 passed` (run sm7). `signoff/pending` is empty.
+Release 1.3 is signed off. It lays out all three revisions from the RTL of
+commit c8a0851, which starts a recording or playback whose enable is
+written while `core_rst_n` is low or just after its release (interface
+section 6.2). One `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a
+clean clone of commit aabff5f into an empty build folder built the three
+layouts (runs b47, e30 and m3), ran the sign-off command with its release
+bars and the lock check on each, and passed all 26 of its steps, the own
+measurements and the views included (`runs/reset_enable.rst`, section 7):
 
-No script or patch of the change order or the metal revision became
-unneeded with the new layouts. The metal mapping (`eco/metal_map.tcl`) and
-route (`eco/metal_route.tcl`) were extended for the new netlist and placement
-(plan section 11.2, steps 4 and 6), and their forms of release 1.2 run at
-commit 62d7ba1.
+| Revision | Stepping | Layout | Release sign-off | Commit | Verdict |
+|---|---|---|---|---|---|
+| Base | first | b47 | s10 | aabff5f | `SIGNOFF PASS rse: 29 passed` |
+| Change order with spares | second | e30 | se11 | aabff5f | `SIGNOFF PASS rse_eco: 30 passed` |
+| Metal, functional change | second, metal only | m3 | sm8 | aabff5f | `SIGNOFF PASS rse_metal: 31 passed` |
+
+`signoff/pending` is empty. The figures in this README's first two sections
+come from that run; every sign-off figure equals that of the earlier runs
+s9, se10 and sm7, whose rows `runs/signoff.csv` holds, and the three final
+DEF files are those of runs b47, e30 and m3 byte for byte.
 
 Releases 1.2 (commits 363ad23 and 62d7ba1) and 1.1 (commit 542ade0) stand
 at their commits, with the layouts and figures given in their sections
 below; main no longer builds those layouts. Runs are listed in
 `runs/runs.rst`, this round in `runs/reset_enable.rst`, and the release
-runs in `runs/release12.rst` (1.2, section 5), `runs/signoff_release11.rst`
-(1.1) and `runs/signoff_release.rst` (1.0). The core outline (242.244 by
-339.12 um, die 246.564 by 343.44 um) is fixed. The round of this change
-has not been released: its release bars (`signoff run --release`, which compares
-the figures with the record written by these runs) have not been run, and
-the integration notes still give release 1.2's pin positions and scan
-chains, which the new placement moved.
+runs of earlier releases in `runs/release12.rst` (1.2, section 5),
+`runs/signoff_release11.rst` (1.1) and `runs/signoff_release.rst` (1.0).
+The core outline (242.244 by 339.12 um, die 246.564 by 343.44 um) is fixed.
+The integration notes (`doc/integration.rst`) still give release 1.2's
+pins, scan chains and figures.
 
 | Item | State |
 |---|---|
@@ -63,51 +60,49 @@ chains, which the new placement moved.
 | RTL, all units at full size | closed; changed once after the freeze, in commit c8a0851 |
 | Testbench, 12 runs, coverage and mutants | closed; the `core_reset` run writes each enable at 23 positions around the release and holds a start behind a drain; five surviving mutants listed in plan 9.2 |
 | Synthesis, scan, placement, clock tree, routing, GDS | closed: full flow in `make gds`, own clock tree with clusters of 26 um, no router violation (run b47) |
-| Base sign-off | closed: run s9 gives `SIGNOFF PASS rse: 28 passed` on run b47, lock included |
-| Change-order revision | closed: run e30 built by `make eco` on b47 (71 spare groups), compared, proved equivalent, measured; run se10 gives `SIGNOFF PASS rse_eco: 29 passed` |
-| Metal revision | closed: run m3 built by `make metal` on e30 (fix routed on M2 to M4), proved equivalent to the patched RTL and measured; run sm7 gives `SIGNOFF PASS rse_metal: 30 passed` |
-| Own measurements | all pass for the three revisions: base and change order in the `make signoff` of commit aa56526, the metal revision's own steps again on run m3 (commit 730095b) |
-| Hand-off views | 15 of 15 for each revision: base and change order in the same call, the metal revision's again on run m3 |
-| Release of this round | open: release bars and a release run from a clean clone not run |
+| Base sign-off | closed: run s10 gives `SIGNOFF PASS rse: 29 passed` on run b47, release bars and lock included |
+| Change-order revision | closed: run e30 built by `make eco` on b47 (71 spare groups), compared, proved equivalent, measured; run se11 gives `SIGNOFF PASS rse_eco: 30 passed` |
+| Metal revision | closed: run m3 built by `make metal` on e30 (fix routed on M2 to M4), proved equivalent to the patched RTL and measured; run sm8 gives `SIGNOFF PASS rse_metal: 31 passed` |
+| Own measurements | all pass for the three revisions in the release run |
+| Hand-off views | 15 of 15 for each revision in the release run |
+| Release 1.3, one `make signoff` over all three revisions from one clean clone | closed: commit aabff5f, runs s10, se11 and sm8 |
 | Integration notes | open: pins, scan chains and figures are release 1.2's (runs b44, e29, m1) |
-| Release 1.2, one `make signoff` over all three revisions from one clean clone | superseded by this round; release 1.2 stays marked at its commits |
 
-## Enable across a core reset
+## Release 1.3: enable across a core reset
 
-The targets are set against the figures of this round in the following
-table. Sign-off figures are from runs s9 and se10 on commit aa56526 and run
-sm7 on commit 730095b (layout m3). Own measurements (make targets named) of
-the base and the change order are from the `make signoff` of commit aa56526,
-and the metal revision's from its own steps on run m3.
+The targets are set against the figures of the release run in the
+following table. Sign-off figures are from runs s10, se11 and sm8, and own
+measurements (make targets named) from the same `make signoff` on commit
+aabff5f (layouts b47, e30 and m3).
 Timing is the sign-off command's, on extracted parasitics, with 5% derates
 and the SRAM's typical-only view.
 
 | Target | Limit | Base | Change order with spares | Metal revision | Source |
 |---|---|---|---|---|---|
-| Setup at SS | 0 ps or more; the second stepping with 52% budgets on egr and cpl | +19.0 ps | +12.0 ps | +11.3 ps | s9, se10, sm7 |
-| Hold at SS and FF | 0 ps or more | +7.1 ps | +6.8 ps | +6.8 ps | s9, se10, sm7 |
-| Record and playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s (patched bench) | bench in s9, se10, sm7 |
-| Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | 5 cycles | bench in s9, se10, sm7 |
-| Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% of the patched RTL | s9, se10, sm7 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | s9, se10, sm7 |
-| Gate-level simulation | bench passes on the netlist | 24 of 24 | 24 of 24 | 24 of 24 | s9, se10, sm7 |
-| Equivalence | proved | routed netlist to the RTL | to the RTL (also `make eco-equiv-check`) | to the resynthesized and the patched RTL (also `make metal-equiv-check`); the change-order netlist is not (`make metal-change-check`) | s9, se10, sm7 |
-| Size | about 80,000 cells, 24 SRAMs | 78,195 synthesized cells, 24 SRAMs | same netlist; 1,775 spares and ties counted apart | 79,374 in the patched RTL's synthesis | s9, se10, sm7 |
-| Cells added or moved | 3,301 (3% of release 1.1's base) | n/a | 1,793 (1.59% of the base's 113,027) | none against e30 | `make eco-compare`, se10 and sm7 goals |
-| Masks changed | M1 to M4 and V1 to V3 in the metal revision | n/a | all layers (second stepping) | M2 to M4, V1 to V3, M1 at the V1 landings; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept | sm7 frozen |
+| Setup at SS | 0 ps or more; the second stepping with 52% budgets on egr and cpl | +19.0 ps | +12.0 ps | +11.3 ps | s10, se11, sm8 |
+| Hold at SS and FF | 0 ps or more | +7.1 ps | +6.8 ps | +6.8 ps | s10, se11, sm8 |
+| Record and playback throughput | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s | 345.6 Gb/s (patched bench) | bench in s10, se11, sm8 |
+| Head-of-line latency | 6 cycles | 5 cycles | 5 cycles | 5 cycles | bench in s10, se11, sm8 |
+| Bench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% of the patched RTL | s10, se11, sm8 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | s10, se11, sm8 |
+| Gate-level simulation | bench passes on the netlist | 24 of 24 | 24 of 24 | 24 of 24 | s10, se11, sm8 |
+| Equivalence | proved | routed netlist to the RTL | to the RTL (also `make eco-equiv-check`) | to the resynthesized and the patched RTL (also `make metal-equiv-check`); the change-order netlist is not (`make metal-change-check`) | s10, se11, sm8 |
+| Size | about 80,000 cells, 24 SRAMs | 78,195 synthesized cells, 24 SRAMs | same netlist; 1,775 spares and ties counted apart | 79,374 in the patched RTL's synthesis | s10, se11, sm8 |
+| Cells added or moved | 3,301 (3% of release 1.1's base) | n/a | 1,793 (1.59% of the base's 113,027) | none against e30 | `make eco-compare`, se11 and sm8 goals |
+| Masks changed | M1 to M4 and V1 to V3 in the metal revision | n/a | all layers (second stepping) | M2 to M4, V1 to V3, M1 at the V1 landings; base layers, M5 to M9, V4 to V9, tree, outline, ports, pins kept | sm8 frozen |
 | Spare reach | a group within 40 um of every register, 48 free spares within 80 um | n/a | 39.9 um, 72 (71 groups, 1,704 free) | 39.9 um, 64 (1,651 free) | `make eco-measure`, `make metal-measure` |
 | Clock insertion | 380 ps | 362.0, 289.2, 252.8 ps at SS, TT, FF | 362.0, 289.2, 252.8 ps | 362.0, 289.2, 252.8 ps | `make check-clock`, `make eco-clock`, `make metal-clock` |
-| Port skew | 37.0 ps | 31.1 ps at SS | 31.2 ps at SS | 31.2 ps at SS | s9, se10, sm7 |
-| Static drop | 3% per rail | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | s9, se10, sm7 |
-| Power at the workload | none | 180.52 mW | 180.64 mW | 180.65 mW | s9, se10, sm7 |
+| Port skew | 37.0 ps | 31.1 ps at SS | 31.2 ps at SS | 31.2 ps at SS | s10, se11, sm8 |
+| Static drop | 3% per rail | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | VDD 2.71%, VSS 2.69% | s10, se11, sm8 |
+| Power at the workload | none | 180.52 mW | 180.64 mW | 180.65 mW | s10, se11, sm8 |
 | Idle power | 15% of full load | 5.44% | 5.45% | 5.45% (patched bench) | `make check-idle-power`, `make eco-measure`, `make metal-measure` |
 | SLVT share | 35% | 10.58% | 10.43% (10.59% without spares) | 10.43% | same |
 | Utilization, final | none | 69.95% | 70.17% | 70.17% | same |
 | Bumps of the drop | on the M9 straps | 192 VDD, 192 VSS | 192 VDD, 192 VSS | 192 VDD, 192 VSS | same |
 | Scan | 16 chains, flushed in simulation | 16 of 16 | 16 of 16 | 16 of 16 | `make check-scan`, `make eco-scan`, `make metal-scan` |
 | Reset | no control output unknown after reset | RTL and routed netlist pass | routed netlist passes | routed netlist passes | reset checks |
-| DRC and LVS of the GDS | clean | pass | pass | pass (run sm5 failed on 2 markers of V0.M1.AUX.3 with the fix routed on M1) | s9, se10, sm7 |
-| Patched copy, fault planted | bench fails on the frozen RTL in the copy | n/a | n/a | fails, as it must | sm7 faults |
+| DRC and LVS of the GDS | clean | pass | pass | pass | s10, se11, sm8 |
+| Patched copy, fault planted | bench fails on the frozen RTL in the copy | n/a | n/a | fails, as it must | sm8 faults |
 | Views (GDS, LEF, Liberty SS, TT, FF each mode, netlist, SPEF, SDC) | built and checked | 15 of 15 | 15 of 15 | 15 of 15 | `make views` |
 
 What stays open or weak in this round:
@@ -119,8 +114,6 @@ What stays open or weak in this round:
   gives +11.3 ps; the check stage lets a miss of up to 14 ps through.
 - The sign-off's DRC samples 175 of 875 windows, so a marker outside them
   is not seen.
-- The round is not released (see Status), and the integration notes are
-  release 1.2's.
 - Port skew rose from 19.4 to 31.1 ps at SS (limit 37.0 ps) with the new
   placement, and the base's setup margin fell from +32.5 to +19.0 ps.
 - The metal fix now needs 80 um spare hops and an OR term at AOI data gates
