@@ -51,8 +51,8 @@ below; main no longer builds those layouts. Runs are listed in
 runs of earlier releases in `runs/release12.rst` (1.2, section 5),
 `runs/signoff_release11.rst` (1.1) and `runs/signoff_release.rst` (1.0).
 The core outline (242.244 by 339.12 um, die 246.564 by 343.44 um) is fixed.
-The integration notes (`doc/integration.rst`) still give release 1.2's
-pins, scan chains and figures.
+The integration notes (`doc/integration.rst`) give the pins, scan chains
+and figures of runs b47, e30 and m3.
 
 | Item | State |
 |---|---|
@@ -66,7 +66,7 @@ pins, scan chains and figures.
 | Own measurements | all pass for the three revisions in the release run |
 | Hand-off views | 15 of 15 for each revision in the release run |
 | Release 1.3, one `make signoff` over all three revisions from one clean clone | closed: commit aabff5f, runs s10, se11 and sm8 |
-| Integration notes | open: pins, scan chains and figures are release 1.2's (runs b44, e29, m1) |
+| Integration notes | closed: pins, scan chains and figures of runs b47, e30 and m3 and of the release run |
 
 ## Release 1.3: enable across a core reset
 
@@ -421,7 +421,7 @@ What is not signed off, and why:
 |---|---|
 | `doc/plan.rst` | design specification: units, pipelines, clocking, scan, floorplan, power grid, drive count, protocol model |
 | `doc/interface.rst` | ports, registers, ordering and reset behaviour, the reference for verification |
-| `doc/integration.rst` | outline, pins by edge for both revisions, clocks, resets, scan, port budgets, power and open items for the chip team |
+| `doc/integration.rst` | outline, pins by edge for the three revisions, clocks, resets, scan, port budgets, power and open items for the chip team |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `runs/` | run table, records of the runs that decided something, sign-off excerpts and pictures |
 | `tools/README.rst` | the tools behind synthesis, layout, simulation and equivalence, with versions and the step each runs |
